@@ -1,0 +1,139 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering runs
+.. ============================================================================
+
+============================
+Crosswind-RTSA design review
+============================
+
+-----------
+1 Findings
+-----------
+
+The plan was reviewed before any design work, with only the requirements and
+the plan to hand, by working concrete cases through it and recomputing its
+budgets. It was
+reviewed again for the cases R2-1 to R2-6, which concern start-up, resets and
+the TDD gaps. Every accepted finding is fixed in the Crosswind-RTSA
+specification or the Crosswind-RTSA interface. The findings are listed below
+with the testbench run or flow step that covers each.
+
+=====  ========  ========================================  ========================================  ============================
+id     severity  failing case                              fix or reason for none                    covered by
+=====  ========  ========================================  ========================================  ============================
+DR-1   high      The metric of window k is complete only   Window k places window k+2 at p_k +       test=dr1_step
+                 about 12 samples after window k+1 has     Delta(s_k) + e_k, an absolute position
+                 opened. Added to the newest window as an  from its own start, so a step settles in
+                 increment, a 3-sample step swings         two windows.
+                 between +3 and -3 and the loop never
+                 settles or locks.
+
+DR-2   high      Lanes that span 64 samples of a           Each lane spans exactly 72 samples with   test=pullin (+4 and -4 with
+                 72-sample prefix all see the same         uniform weight and an energy-normalized   noise), test=workload
+                 expected metric, so noise and the signal  metric. T >= 72 + H. The long-prefix      (long-prefix symbols)
+                 envelope choose the peak and the window   window never corrects. A correction lies
+                 wanders by up to 4 samples.               in -H/2..H/2-1 and larger errors are
+                                                           pulled in over further steps.
+
+DR-3   medium    The first transform stage had no          Capture records the block maximum and     test=fullscale
+                 scaling. A tone at -3 dBFS gives 46,340   the first stage is scaled from it.
+                 in the first butterflies, which wraps in
+                 16 bits and spreads false power into
+                 every RB.
+
+DR-4   medium    Within one symbol the RB powers span      A reference shift per channel (REFLEVEL)  test=dynamic_range
+                 about 2^30, more than the 22-bit sum      sets which 22 binary orders the sum
+                 holds. Loaded RBs saturate or quiet ones  covers, with a sticky saturation flag
+                 add nothing.                              per channel. The update keeps one add.
+                                                           The covered range is stated in the
+                                                           interface document.
+
+DR-5   high      A toggle handshake reset on one side      Four-phase level handshake on the         test=resets
+                 replays the last request, for example a   register port. Every reset is
+                 clear-on-read readout that was never      synchronized into, and clears, both
+                 asked for. A sample reset that clears     sides of every crossing it touches.
+                 one FIFO pointer lets the read side pop   Minimum lengths 60 ns (rst_core_n,
+                 13 stale samples.                         rst_cfg_n) and 25 ns (rst_smpN_n).
+
+DR-6   high      A divider held in synchronous reset       The divider is cleared in the first       test=readout_reset
+                 stops axis_aclk for the whole core reset  cycle of the core reset and toggles on.
+                 with axis_tvalid high, and the host       The clk_fab side sees reset on at least
+                 takes a stale beat at the first edge      two edges with axis_tvalid low.
+                 after it.
+
+DR-7   medium    A 220 ps insertion inside a partition     Insertion budgets 190 ps for the trunk    flow: clock tree report,
+                 cannot be met, because 250 um of M4 and   and 270 ps inside a partition, 460 ps of  insertion and skew per level
+                 M5, a clock gate and two buffer levels    the 600 ps limit.                         and flat
+                 take 270 to 300 ps. The trunk needs only
+                 190 ps of its 330.
+
+DR-8   medium    With the divider on the matched top       The divider is clocked from an early      flow: clock tree report
+                 tree, clk_fab arrives at about 840 ps     branch beside the root, so clk_fab        (clk_fab insertion), timing
+                 against its 420 ps limit.                 arrives at about 400 ps. The few clk_fab  sign-off (crossing hold)
+                                                           to clk_core bits take hold buffers.
+
+DR-9   medium    A die of 391 x 279 um leaves the top      5 um channels, die 381 x 272 um,          flow: utilization script
+                 47.6% utilized instead of 53%, and a      partitions 219 x 62.1 um (230 rows). The
+                 partition column of 278.4 um leaves no    top is 53.3% utilized.
+                 core inset.
+
+DR-10  rejected  ssb_ready seemed to miss its 0.45 ns      No fault. Port budgets count from the     timing sign-off, port
+                 output budget once the clock insertion    mean clock arrival at the port            budgets of rtsa_top
+                 was counted.                              registers, so the insertion cancels and
+                                                           the path is clock-to-output and a
+                                                           buffer, about 170 ps of 520 ps. Every
+                                                           port register lies within 5% of the
+                                                           period of that mean.
+
+R2-1   high      The tracker could not find its first      A start\_ port carries the period start   test=ssb_start
+                 symbol, because the SSB timing never      count. The first two windows are placed
+                 reached the partition.                    from it, the windows return to that grid
+                                                           after a loss of lock, and no window
+                                                           opens before a start count.
+
+R2-2   high      A reset of one sample domain alone broke  Sample 0 is defined at the port. Every    test=sample_reset
+                 the sample count that the partition and   sample reset clears the FIFO, the sample
+                 the SSB source share.                     count, the windows, the tracker and the
+                                                           top's slot timing of that channel, and a
+                                                           new SSB message is needed.
+
+R2-3   high      Asynchronously asserted resets drove      Two retiming flops follow each reset      test=resets (minimum length,
+                 synchronous logic and the clk_fab         synchronizer before any use. The minimum  random start),
+                 divider directly, so an assertion at any  reset lengths were derived again and      test=readout_reset
+                 phase could clear them only in part.      stand.
+
+R2-4   high      The tracker corrected on silent TDD       Only windows with gate enable 1 and a     test=tdd_gap
+                 symbols, where the metric is noise, and   metric that passes the programmable
+                 drifted off the symbols.                  quality threshold correct. Other windows
+                                                           coast.
+
+R2-5   medium    After rst_cfg_n alone, the reply to an    The core side takes no request until the  test=cfg_reset_pending
+                 old partition access could complete a     pending reg\_ access has been
+                 new request.                              acknowledged and discarded and reg_req
+                                                           and reg_ack are both low.
+
+R2-6   medium    Grid contents after power-up or a core    Every grid row is written zero after the  test=grid_init
+                 reset were undefined and could be read    core reset. Updates are dropped and
+                 out or added to.                          readout waits until then, and
+                                                           STATUS.grid_ready shows the end.
+=====  ========  ========================================  ========================================  ============================
+
+The first review also corrected two counts of the plan. A partition has 338
+SRAM input pins, and the top's own area at 53% utilization is 46,970 um2.
+
+-------------------------
+2 Architecture changes
+-------------------------
+
+Changes to the architecture get the same review. The change made so far is
+listed below.
+
+=========================================  ===========================================================  ==================================
+change                                     review result                                                covered by
+=========================================  ===========================================================  ==================================
+start\_ port (start_valid,                 Accepted. The 33 inputs are registered on both sides like    test=ssb_start, timing sign-off
+start_count[31:0]) on the partition's      the other east-edge ports and take the same budgets. The     (partition port budgets)
+east edge, for R2-1                        edge then holds 200 pins on 62.1 um, one per 0.31 um,
+                                           against an M4 pitch of 0.048 um. Floorplan and cell
+                                           estimates are unchanged.
+=========================================  ===========================================================  ==================================

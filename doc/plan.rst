@@ -1,0 +1,807 @@
+.. ============================================================================
+.. plan.rst : Crosswind-RTSA specification, floorplan and clocking
+.. ============================================================================
+
+============================
+Crosswind-RTSA specification
+============================
+
+----------
+1 Design
+----------
+
+Crosswind-RTSA is the real-time engine of a mmWave signal analyzer. It takes
+four 100 MHz NR carriers at 120 kHz subcarrier spacing, each sampled at
+122.88 MS/s on its own converter link. For each carrier it keeps a grid of
+power sum and max-hold per resource block (RB), symbol and slot of a four-slot
+TDD period, and a host reads the grids over AXI4-Stream. The block is built in
+ASAP7 at 1.0 GHz as one top level (rtsa_top) and four copies of one hardened
+channel partition (rtsa_channel).
+
+A partition tracks the symbol timing of its carrier by cyclic-prefix
+correlation and cuts one window per symbol. The window is tapered across the
+prefix and folded to 1,024 points, transformed with block floating point, and
+its subcarrier power is summed into 66 RB powers. The top numbers each window
+by slot and symbol from the SSB timing messages, gates it with the TDD pattern
+and accumulates the RB powers into the channel's grid.
+
+The numerology is given in the following table. Every size in this document
+follows from it.
+
+==============================  ==================================================
+quantity                        value
+==============================  ==================================================
+transform length N              1,024 points, 120 kHz bins
+occupied band                   66 RBs of 12 subcarriers (792 bins)
+TDD period                      61,440 samples (500 us), 4 slots, 56 symbols s = 0..55
+symbol start start(s)           start(0) = 0, start(s) = 1160 + (s - 1) * 1096 for s >= 1
+cyclic prefix                   136 samples for s = 0, 72 for every other symbol
+symbol period                   1,160 samples (9,440 clk_core cycles) for s = 0, 1,096 (8,919) otherwise
+slot starts                     0, 15,408, 30,752 and 46,096 samples
+slot and symbol of s            slot = s / 14, symbol = s % 14
+sample period                   8.138 ns (8.14 clk_core cycles)
+transform budget                7,000 clk_core cycles from window close to the last RB power
+==============================  ==================================================
+
+In the arithmetic below, ``>>>`` is an arithmetic shift right (floor), ``>>``
+is a shift of an unsigned value, and round(x) = floor(x + 0.5). Intermediate
+results are kept at full width, so only the stated shifts lose bits. A sample
+word is 32 bits, {I[31:16], Q[15:0]}, in two's complement. The in-phase part is
+the real part (re) and the quadrature part the imaginary part (im).
+
+--------------------
+2 Levels and units
+--------------------
+
+The design has two levels, listed below. The module and instance names are
+used in the RTL, the constraints, the flow and sign-off.
+
+=========  ============  ============================  =======================  ==========================================
+level      module        instances                     cells (estimate)         SRAMs
+=========  ============  ============================  =======================  ==========================================
+top        rtsa_top      1                             17,000                   8 x fakeram7_256x256
+partition  rtsa_channel  4 (u_chan0 to u_chan3)        27,000 each              4 x fakeram_256x64, 1 x fakeram7_256x32
+=========  ============  ============================  =======================  ==========================================
+
+The whole block is about 125,000 cells and 28 SRAMs. The sizing parameter is
+HYPOTHESES (H below), the number of tracker lanes, a parameter of rtsa_channel
+with default 8 and legal even values 4 to 16. It is never overridden at
+instantiation. After the first full-size synthesis its default is set within
+that range to bring the total nearest 125,000 cells.
+
+The partition contains the following units, in data-flow order.
+
+=========  ===================================================================
+unit       function
+=========  ===================================================================
+smp_if     input register on clk_smp, 8-entry Gray-pointer FIFO into clk_core,
+           sample counter, reset handling of both domains
+capture    window placement, ring-half use, taper and fold, block maximum,
+           lag products and energies for the tracker
+tracker    H correlator lanes, peak search, correction, next window start,
+           lock status
+fft        in-place 1,024-point radix-2 decimation-in-frequency transform with
+           block floating point, one butterfly per cycle
+rbpower    reads the 792 occupied bins, sums power per RB, applies the block
+           exponent
+sequencer  ring-half ownership, gate bookkeeping, starts fft then rbpower,
+           bank multiplexing, twiddle arbitration, rbp\_ tagging, CYCLES count
+regs       partition registers behind the reg\_ port
+=========  ===================================================================
+
+The top contains the following units.
+
+=========  ===================================================================
+unit       function
+=========  ===================================================================
+rst_clk    reset synchronizers, core reset pipeline to the partitions, clk_fab
+           divider and clock gate, clock muxes
+cfg_if     clk_cfg register port and its handshake crossing into clk_core
+regs       top registers, forwarding of partition accesses over reg\_
+ssb        SSB message decode into slot timing per channel
+gate       numbers each reported window by slot and symbol, replies on gate\_
+grid (x4)  alignment and read-modify-write of RB powers into the channel's two
+           grid banks, grid initialization
+readout    reads the grids and streams 128-bit beats on clk_fab
+=========  ===================================================================
+
+SRAMs, clock gates, clock muxes and synchronizers each stand behind a wrapper
+in rtl/common (ring_bank, twiddle_bank, grid_bank, clock_gate, clock_mux,
+sync_bit and reset_sync).
+
+--------------------------
+3 Windows and capture
+--------------------------
+
+3.1 Sample count
+~~~~~~~~~~~~~~~~
+
+The sample count numbers the samples accepted at a partition's smp\_ port,
+that is, clk_smp edges with smp_valid high. Sample 0 is the first sample
+accepted after the channel's sample path has left reset (section 10.2). The
+count is 32 bits wide and wraps. Start counts, window starts, SSB messages and
+the COUNT register all use it. smp_if delivers each sample into clk_core with
+its count.
+
+3.2 Window geometry
+~~~~~~~~~~~~~~~~~~~
+
+The taper length T is the WINDOW register's value with bit 0 cleared, clamped
+to 88..128 (reset 96). The tracker lanes are j = 0..H-1 with offsets
+o_j = j - H/2. A window with start p covers the samples [p, p + 1024 + T). For
+a period that starts at sample P, the nominal window start of symbol s is::
+
+    q(P, s) = P + start(s) + (s == 0 ? 64 : 0) + 36 - T/2
+
+so that the first T samples are centred on the prefix, or on the last 72
+samples of a long prefix. Consecutive windows after a normal prefix overlap by
+T - 72 samples. The lanes need T >= 72 + H, which the range of T meets for
+every legal H.
+
+3.3 Placement
+~~~~~~~~~~~~~
+
+Windows are placed from a start count S, the sample count at which a TDD
+period begins, received on the start\_ port. Placement happens when
+start_valid is seen with CTRL.run = 1, or later when CTRL.run becomes 1. With
+N the count of the next sample to arrive, P is stepped from S by multiples of
+61,440 until::
+
+    P <= N + 16 < P + 61440        (signed 32-bit differences)
+
+The first window is the first symbol s, counting from 0 and on into the next
+period, with q(P, s) - (N + 16) >= 0 (signed). The second window is the next
+symbol. No window opens before the first start count. A start count that
+arrives while windows run re-places the windows from the next one not yet
+open, and open windows finish normally. A new start count clears the lock.
+
+3.4 Position recursion
+~~~~~~~~~~~~~~~~~~~~~~
+
+Window k has start p_k and symbol s_k, with s_{k+1} = (s_k + 1) mod 56. The
+distance between windows two apart is::
+
+    Delta(s) = 2192 + 64 * ([(s + 1) mod 56 == 0] + [(s + 2) mod 56 == 0])
+
+The first two windows of a placement start at their nominal positions n_0 and
+n_1 from section 3.3, and after that::
+
+    n_{k+2} = n_k + Delta(s_k)              nominal grid, drift-free
+    p_{k+2} = p_k + Delta(s_k) + e_k        tracked, computed when window k closes
+
+where e_k is the correction of section 4.3. The tracker's metric for window k
+is complete only after window k+1 has started, so window k corrects window
+k+2 as an absolute position from its own start. A step in timing therefore
+settles in two windows.
+
+3.5 Taper and fold
+~~~~~~~~~~~~~~~~~~
+
+The taper weight for head index n in [0, T) is::
+
+    S_T  = floor(2^24 / T + 0.5)
+    i(n) = ((2n + 1) * S_T) >> 17           always 0..255
+    R[i] = round(32768 * sin^2(pi * (i + 0.5) / 512)),  i = 0..255
+    w(n) = R[i(n)]                          16-bit unsigned, 0..32768
+
+R is a ROM in logic (S_T = 174,763 for T = 96). The stored block y(n),
+n = 0..1023, is formed from the raw samples x(m), m = 0..1023+T, of the window,
+separately for I and Q::
+
+    y(n) = (w(n) * x(n) + (32768 - w(n)) * x(n + 1024) + 16384) >>> 15    n < T
+    y(n) = x(n)                                                         T <= n < 1024
+
+The result always fits 16 bits.
+
+3.6 Ring storage
+~~~~~~~~~~~~~~~~
+
+The four ring banks form two halves of 1,024 points. The half alternates at
+every window opened, starting with half 0 for the first window after a core or
+sample reset. Head sample pairs are written raw when both samples are in, body
+pairs are written once, and each tail pair (m = 1024 + 2i and 1024 + 2i + 1)
+reads head word i, computes y(2i) and y(2i+1) and writes word i back. The
+capture touches only the banks of a half that it holds, from the window's
+opening to its close. A window closes after its last fold write. The layout of
+a half is given in section 8.1.
+
+3.7 Block maximum
+~~~~~~~~~~~~~~~~~
+
+The capture records win_max, the largest max(abs(I), abs(Q)) over the stored
+block y, with abs(-32768) = 32768, as a 16-bit unsigned value. It sets the
+scaling of the first transform stage.
+
+3.8 Overrun and run
+~~~~~~~~~~~~~~~~~~~
+
+A window whose half is still owned by the transform at its start sample is not
+opened. This overrun sets STATUS.overrun (sticky), no sym_valid is sent, the
+half does not alternate, and the tracker coasts (p_{k+2} = p_k + Delta(s_k)).
+Windows open only while CTRL.run = 1. A window that is open when CTRL.run
+falls finishes normally, and when CTRL.run rises again the windows are placed
+from the last start count as in section 3.3.
+
+-----------
+4 Tracker
+-----------
+
+4.1 Lag products
+~~~~~~~~~~~~~~~~
+
+For head index n in [0, T), with h = x(n) and t = x(n + 1024) taken from the
+raw samples before the fold::
+
+    c_re(n) = (t_re * h_re + t_im * h_im) >>> 8
+    c_im(n) = (t_im * h_re - t_re * h_im) >>> 8
+    e(n)    = (h_re^2 + h_im^2 + t_re^2 + t_im^2) >> 8
+
+4.2 Lanes and metric
+~~~~~~~~~~~~~~~~~~~~
+
+Lane j sums over exactly one normal prefix at its own offset, n in
+[a + o_j, a + o_j + 72) with a = T/2 - 36. It holds C_j (two 32-bit signed sums
+of c_re and c_im) and E_j (a 32-bit unsigned sum of e). Its metric is::
+
+    mag(C) = max(|C_re|, |C_im|) + (min(|C_re|, |C_im|) >> 2) + (min(|C_re|, |C_im|) >> 3)
+    M_j    = mag(C_j) - (E_j >> 1)          signed
+
+The peak lane j* is the smallest j with the largest M_j.
+
+4.3 Correction
+~~~~~~~~~~~~~~
+
+A correction from window k is allowed only if all of these hold:
+
+- s_k != 0 (a long-prefix window never corrects),
+- the gate decision for window k had enable = 1,
+- window k was opened and closed normally,
+- 32 * mag(C_j*) >= q * E_j*, with q = TRACK.quality.
+
+Then e_k = o_j*. Otherwise e_k = 0 and the window coasts. A correction lies in
+-H/2..H/2-1, so a larger error is pulled in over further steps.
+
+4.4 Lock and loss
+~~~~~~~~~~~~~~~~~
+
+Only allowed corrections count. lock_run counts consecutive allowed
+corrections with abs(e) <= 1 and clears on one with abs(e) >= 2. When it
+reaches TRACK.lock_count, locked = 1. While locked, loss_run counts consecutive
+allowed corrections with abs(e) >= 2 and clears on one with abs(e) <= 1. When
+it reaches TRACK.loss_count at window k, locked = 0, both runs clear, and
+windows k+2 and k+3 take their nominal positions n_{k+2} and n_{k+3}. The
+correction of window k+1 is then neither applied nor counted. Tracking goes
+on from window k+2. A new start count, a sample reset and a core reset clear
+the lock and both runs. lock_count and loss_count must be at least 1.
+
+-----------------
+5 Transform
+-----------------
+
+5.1 Stages
+~~~~~~~~~~
+
+The transform works in place on the 1,024 stored points of one half, point n
+being y(n) as I + jQ. It has 10 radix-2 decimation-in-frequency stages
+s = 0..9 of span L = 512 >> s. For each pair (i, i + L) with (i mod 2L) < L,
+with u at i and v at i + L::
+
+    a = u + v                 -> point i
+    b = (u - v) * W^k         -> point i + L,    k = (i mod L) << s
+
+The results are in bit-reversed order, so bin f is at point bitrev10(f).
+
+5.2 Block floating point
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before each stage every input component is shifted right by sh_s
+(``>>>``), chosen from the stage input maximum m_s. m_0 is win_max, and
+m_{s+1} is the largest max(abs(re), abs(im)) over the outputs of stage s, with
+abs(-32768) = 32768::
+
+    sh_s = 0 if m_s <= 8192,  1 if m_s <= 16384,  else 2
+    E    = sh_0 + ... + sh_9                      block exponent, 0..20
+
+After the shift every component is at most 8192 in magnitude, so no stage can
+overflow 16 bits.
+
+5.3 Twiddles and butterfly rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The twiddle table holds 256 entries {cos16[31:16], sin16[15:0]}, loaded by
+software, with cos16[t] = round(32767 * cos(2 pi t / 1024)) and
+sin16[t] = round(32767 * sin(2 pi t / 1024)) in 16-bit two's complement.
+W^k = c - js, with::
+
+    k < 256:          c =  cos16[k],        s = sin16[k]
+    256 <= k < 512:   c = -sin16[k - 256],  s = cos16[k - 256]
+
+The product of d = dr + j di with W^k is::
+
+    re = (dr * c + di * s + 16384) >>> 15        kept as 16 bits
+    im = (di * c - dr * s + 16384) >>> 15        kept as 16 bits
+
+Every b passes through the multiplier, k = 0 included (c = 32767), so the
+result for k = 0 can differ from u - v by one LSB.
+
+5.4 Schedule
+~~~~~~~~~~~~
+
+In each pair of cycles the transform reads one word from each bank of the half
+and writes both back, which is two butterflies, one per lane pair. This gives
+one butterfly per cycle with one complex multiplier and one twiddle read per
+cycle. The writes of a stage finish before the next stage reads, a drain of at
+most 16 cycles. The transform holds the table as it was at its start (section
+12.2 of the Crosswind-RTSA interface).
+
+------------------
+6 Power pass
+------------------
+
+RB r = 0..65 covers the bins f = (628 + 12r + i) mod 1024, i = 0..11, so RB 0
+begins at the lowest occupied frequency. The power pass reads the transformed
+half without writing it and forms::
+
+    P(f) = re^2 + im^2                          unsigned
+    Z    = P(f_0) + ... + P(f_11)               36-bit unsigned
+    Z >= 2^16:  sh = msb(Z) - 15,  mantissa = Z >> sh
+    Z <  2^16:  sh = 0,            mantissa = Z
+    exponent = sh + 2 * E                       6 bits
+
+where msb(Z) is the index of the most significant 1 of Z. The RB power is
+mantissa * 2^exponent in units of the squared unscaled transform output. The
+powers leave in order r = 0..65, at least 6 clk_core cycles apart, tagged with
+the slot and symbol of the window's gate decision. The spacing follows from
+two bins a cycle, and it leaves room for a grid update pair and a readout read
+between two powers, so the rbp_ port needs no flow control.
+
+------------------
+7 Top data path
+------------------
+
+7.1 Window numbering and gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ssb unit keeps, per channel c, PERIOD[c] (the start count of a TDD period)
+and a timing-valid bit, set by SSB messages (Crosswind-RTSA interface, section
+5). For each sym_valid of channel c the gate replies on gate\_ within 64
+clk_core cycles. If timing valid[c] = 0 it replies enable 0, slot 0, symbol 0.
+Otherwise, with m = sym_start + 548, it steps PERIOD[c] by multiples of 61,440
+(signed 32-bit differences) until 0 <= m - PERIOD[c] < 61440, keeps the
+stepped value in PERIOD[c], and computes::
+
+    off     = m - PERIOD[c]
+    s       = 0 if off < 1160, else 1 + (off - 1160) / 1096
+    slot    = s / 14,  symbol = s % 14
+    enable  = CTRL.run & TDD bit s
+
+m lies near the middle of the window, so the numbering stands for any
+correction within range. The gate reads CTRL.run and the TDD registers at the
+moment of its decision.
+
+7.2 Grid alignment and update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry of the grid holds a 22-bit power sum in [31:10] and a 10-bit max-hold
+code in [9:0]. An RB power (mant, exp) of channel c is aligned to the sum with
+the reference shift R = REFLEVEL[c]::
+
+    v = mant << (exp - R)       if exp >= R
+    v = mant >> (R - exp)       if exp <  R
+    v >= 2^22:  v = 2^22 - 1, saturation[c] set
+    sum = min(sum + v, 2^22 - 1)                saturation[c] set when clipped
+
+and to the max-hold code, independent of R::
+
+    code = 0                                     if mant = 0
+    b    = exp + msb(mant)                       0..78
+    frac = the three bits of mant * 2^exp just below its leading 1,
+           0 where they do not exist
+    code = (b + 1) * 8 + frac
+    max  = max(max, code)
+
+For example, mant = 0x8000 and exp = 0 give code 128, and mant = 1 with any
+exp gives (exp + 1) * 8. The code never reverses the order of mant * 2^exp, so
+the update is one add and one compare. An update reads the row in one cycle
+and writes it in the next, on the same bank, and a bank never starts a read
+before the previous read-write pair has written.
+
+7.3 Grid initialization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After the core reset ends, every row 0..255 of every grid bank is written 0,
+which takes 256 cycles. STATUS.grid_ready is 1 after that. RB powers that
+arrive before are dropped, and readout commands wait.
+
+7.4 Readout
+~~~~~~~~~~~
+
+The readout engine reads grid rows in the order of the Crosswind-RTSA
+interface, section 9, and passes them through a 4-row buffer into clk_fab.
+Updates have priority over readout reads, which use free cycles and never
+split a pair. With clear-on-read each row read is written 0 in the next cycle,
+as a pair of its own. A full readout of 8 x 252 rows is 4,032 beats, about
+8.1 us at 500 MHz.
+
+---------------------------------
+8 Memories and address maps
+---------------------------------
+
+Every SRAM is read-first. Read data is valid in the cycle after the edge that
+samples ce = 1, and only then. Each bank takes one access per cycle and has no
+write mask.
+
+8.1 Ring banks
+~~~~~~~~~~~~~~
+
+The ring consists of four fakeram_256x64 banks (2,048 samples). Point n of
+half h is stored as follows.
+
+=================  =============================================================
+item               rule
+=================  =============================================================
+word w             n >> 1 (9 bits), lane n & 1
+word bits          [31:0] sample or point 2w, [63:32] point 2w + 1
+bank               2h + parity(w), parity = XOR of the 9 bits of w
+row                w[7:0]
+=================  =============================================================
+
+Banks 0 and 1 form half 0, banks 2 and 3 half 1. Two words that differ in one
+address bit lie in different banks, so every butterfly pair with L >= 2 reads
+both banks at once.
+
+8.2 Twiddle bank
+~~~~~~~~~~~~~~~~
+
+The twiddle table is one fakeram7_256x32 bank. Row t holds entry t,
+{cos16[31:16], sin16[15:0]}, at partition register address t (0x000 to
+0x0FF). Its contents are not reset and survive a core reset.
+
+8.3 Grid banks
+~~~~~~~~~~~~~~
+
+Each channel c owns two fakeram7_256x256 banks. The layout is given below.
+
+=================  =============================================================
+item               rule
+=================  =============================================================
+bank               2c for slots 0 and 1, 2c + 1 for slots 2 and 3
+row                (slot[0] * 14 + symbol) * 9 + rb / 8, rows 0..251 used
+lane               rb % 8, entry bits [32 * lane + 31 : 32 * lane]
+entry              [31:10] power sum, [9:0] max-hold code
+=================  =============================================================
+
+Rows 252 to 255 and lanes 2 to 7 of the ninth word of each symbol (RBs 66 to
+71) are written only by the initialization and stay 0.
+
+----------------------
+9 Clocks and modes
+----------------------
+
+The clocks are listed in the following table under their constraint names.
+
+=============  ==========================================================  ========  =============================
+clock          source                                                      period    drives
+=============  ==========================================================  ========  =============================
+clk_core       port, north edge beside the PLL keep-out                    1.000 ns  top and partitions
+clk_fab        generated, divide-by-2 of clk_core at the clock gate        2.000 ns  readout output side
+axis_aclk      generated on the output port from clk_fab                   2.000 ns  host fabric
+clk_smp0..3    ports, west edge (clk_smp inside the partition)             8.138 ns  smp_if write side
+clk_cfg        port, north edge                                            20.00 ns  cfg_if port side
+scan_clk       port, north edge                                            10.00 ns  every tree, shift mode only
+=============  ==========================================================  ========  =============================
+
+A divider flop on clk_core toggles in every cycle and enables a clock_gate on
+clk_core, whose output is clk_fab. clk_fab therefore carries one clk_core high
+phase in every two cycles (0.5 ns high, 1.5 ns low), and axis_aclk is the same
+waveform driven onto the port.
+
+There are two modes. In func, test_mode and scan_en are 0 by case analysis. In
+shift both are 1 and only scan_clk is defined. A clock_mux with
+select_test = test_mode puts scan_clk on every tree at its root: beside the
+clk_core, clk_smpN and clk_cfg ports in the top, and after the clk_fab clock
+gate. The partitions have no clock muxes of their own, and their shift
+constraints create scan_clk on both clock ports.
+
+Register groups can be clocked through clock_gate cells (ICGx1). The clk_core
+path inside a partition is budgeted with one gate level. Every gate takes
+scan_en on SE, so that shift clocks every flop.
+
+The crossings are few and fixed. Samples cross from clk_smp to clk_core through
+the Gray-pointer FIFO. Register requests cross between clk_cfg and clk_core as
+a four-phase level handshake, each level through a sync_bit, with address and
+data held stable while the request is high. clk_core and clk_fab are related
+and timed as synchronous clocks.
+
+-----------
+10 Resets
+-----------
+
+10.1 Synchronizers
+~~~~~~~~~~~~~~~~~~
+
+Each domain has its own reset pin: rst_core_n (clk_core and clk_fab),
+rst_cfg_n, and rst_smp0_n to rst_smp3_n. Each is active low and asserts
+asynchronously. In every domain it reaches, it passes a reset_sync, which has
+two synchronizing flops (asynchronous clear, synchronous release) and then two
+retiming flops. Only the retimed output is used, as a synchronous active-high
+reset. This keeps an assertion at any phase of the clock away from
+synchronous logic and from the clk_fab divider. In test_mode the pin cannot
+hold a synchronizer in reset. No port accepts a transfer while the logic
+behind it is in reset.
+
+A reset is synchronized into, and clears, both sides of every crossing it
+touches. The clk_cfg side of the register handshake takes the AND of
+rst_cfg_n and rst_core_n at the pins. The clk_smp side of a sample FIFO takes
+the AND of rst_smp_n and the partition's registered core reset. The top
+pipelines its synchronized core reset to each partition's rst_core_n port,
+and the partition's logic sees it at most 4 clk_core cycles after the top's
+synchronizer. The pipeline delays assertion and release alike, so its depth
+does not enter the minimum lengths of section 10.3.
+
+10.2 A reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What each reset does on its own is given in the following table.
+
+============  ==================================================================
+reset         effect
+============  ==================================================================
+rst_core_n    The whole top and the core logic of every partition reset. Every
+              sample FIFO is cleared on both sides. The clk_fab divider is
+              cleared in the first clk_core cycle of the synchronized reset and
+              toggles on, so axis_aclk never stops, and the clk_fab side sees
+              reset on at least two edges with axis_tvalid low. The register
+              handshake is cleared on both sides. The grids are initialized
+              again (section 7.3). The twiddle tables are kept.
+rst_cfg_n     The register handshake is cleared on both sides. Afterwards the
+              core side takes no new request until a pending reg\_ access to a
+              partition has been acknowledged, its reply discarded, and reg_req
+              and reg_ack are both low.
+rst_smpN_n    FIFO N is cleared on both sides. Partition N's sample count, open
+              windows, tracker, lock and placement are cleared, and the top
+              clears timing valid[N], so a new SSB message is needed. A window
+              that closed before the reset is transformed and delivered.
+============  ==================================================================
+
+The sample path of a channel leaves reset at most 5 clk_smp cycles after
+rst_smpN_n rises and at most 7 clk_smp cycles after rst_core_n rises. The
+first sample with smp_valid high after that is sample 0. A link that must know
+which sample is sample 0 keeps smpN_valid low for 7 clk_smp cycles after the
+later of the two resets rises.
+
+10.3 Minimum lengths
+~~~~~~~~~~~~~~~~~~~~
+
+The minimum lengths are 60 ns for rst_core_n and rst_cfg_n and 25 ns for
+rst_smpN_n. They are derived from the reset_sync, with its two retiming
+stages, as follows.
+
+On assertion, the first edge after the pin falls may be lost to the
+asynchronous clear of the synchronizer, and two retiming stages follow, so in a
+domain of period T the synchronous reset clears the registers no later than
+3T after the pin falls. On release the synchronous reset holds for two
+synchronizing and two retiming edges, so the domain's first normal edge comes
+no earlier than 4T after the pin rises. Where a reset clears both sides of a
+crossing, the slow side (period Ts) must have cleared every level it sends
+before the fast side (period Tf) samples again. The pin must therefore stay low
+for::
+
+    L >= 3 * Ts - 4 * Tf + d,    d <= 1 ns (clock-to-output, setup, recovery)
+
+The terms of each reset are given in the following table.
+
+============  ==============================  ====================================  ========  =======
+reset         crossing that sets the length   terms                                 needed    minimum
+============  ==============================  ====================================  ========  =======
+rst_cfg_n     register handshake              3 * 20 - 4 * 1 + 1                    57 ns     60 ns
+rst_core_n    register handshake              3 * 20 - 4 * 1 + 1                    57 ns     60 ns
+rst_core_n    sample FIFO in the partition    3 * 8.138 - 1 + 1, delayed release    24.4 ns   60 ns
+rst_core_n    clk_fab side, two edges         2 * 2                                 4 ns      60 ns
+rst_smpN_n    sample FIFO                     3 * 8.138 - 4 * 1 + 1                 21.4 ns   25 ns
+============  ==============================  ====================================  ========  =======
+
+Both figures of the plan stand with the retiming stages, with 3 ns and 3.6 ns
+to spare. For the core reset in the partition, both sides of the FIFO hang on
+the pipelined reset, whose release the partition's core logic sees directly,
+so only one clk_core cycle is subtracted. Every domain then holds its
+synchronous reset for at least the pin's length, which is far more cycles than
+any pipeline or handshake it clears.
+
+--------
+11 Scan
+--------
+
+Scan is full mux-D scan with SDFH cells. Chains are kept within one clock tree,
+and a lockup latch (DLLx1) is placed at every link between two trees, that is,
+at a change of domain and at every partition boundary. A partition has 4
+chains on scan_in[3:0] and scan_out[3:0]. The top has 4 chains of its own and
+brings the 16 partition chains to its ports, as shown below.
+
+==================  ==========================================
+top scan port       chain
+==================  ==========================================
+scan_in/out[3:0]    u_chan0, chains 0 to 3
+scan_in/out[7:4]    u_chan1, chains 0 to 3
+scan_in/out[11:8]   u_chan2, chains 0 to 3
+scan_in/out[15:12]  u_chan3, chains 0 to 3
+scan_in/out[19:16]  the top's own chains
+==================  ==========================================
+
+In the RTL scan_out is tied 0. The chains are stitched in layout.
+
+----------------------------
+12 Floorplan and clocking
+----------------------------
+
+12.1 Sizes
+~~~~~~~~~~
+
+The sizes below are the plan's estimates. They are redone from the first
+synthesis, whose counts replace the marked row.
+
+==============================================  =========  =========  ==========
+quantity                                        partition  top (own)  basis
+==============================================  =========  =========  ==========
+standard cells, measured at first synthesis     27,000     17,000     estimate
+standard-cell area at 0.15 um2 a cell (um2)     4,050      2,550      estimate
+SRAM area (um2)                                 3,160      22,344     kit LEF
+core area at 53% utilization (um2)              13,600     46,970     derived
+SRAM input pins                                 338        2,128      kit LEF
+==============================================  =========  =========  ==========
+
+The SRAM areas are 702.24 um2 for a fakeram_256x64 (16.72 x 42.0 um),
+351.12 um2 for a fakeram7_256x32 (8.36 x 42.0 um) and 2,793 um2 for a
+fakeram7_256x256 (33.25 x 84.0 um). A partition needs
+(4,050 + 3,160) / 0.53 = 13,600 um2, which is 219 x 62.1 um, 230 rows of
+0.27 um. The top's own cells and SRAMs need (2,550 + 22,344) / 0.53 =
+46,970 um2.
+
+12.2 Die and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The die holds four partitions, the top's own area and the 50 x 50 um keep-out,
+4 x 13,600 + 46,970 + 2,500 = 103,870 um2. At 1.4:1 this is 381.3 x 272.4 um,
+taken as 381 x 272 um (103,632 um2). The top's own utilization counts its cells
+and SRAMs over the die less the partitions and the keep-out,
+24,894 / 46,732 = 53.3%.
+
+The partitions stand in a column along the west edge, chan0 at the south, with
+5 um channels between them (limit 10 um). The column is
+4 x 62.1 + 3 x 5 = 263.4 um high, which leaves 4.3 um above and below it. An
+8 um strip at the west die edge holds the port buffers and the clk_smp clock
+muxes, so the column spans x = 8 to 227 um.
+
+12.3 Placement
+~~~~~~~~~~~~~~
+
+Data flows west to east. Each partition's sample pins are on its west edge,
+level with its die ports. Its clk_core, start\_, sym\_, gate\_, rbp\_, reg\_ and
+scan pins are on its east edge, facing the top. Inside a partition the ring
+banks and the twiddle bank stand in a row along one long edge, with the
+transform datapath among their pin edges, capture and tracker towards the west
+and rbpower towards the east.
+
+The top occupies the east part. Each channel's two grid banks stand as a pair
+with their pin edges facing each other (one mirrored) and the grid engine
+between them. The pairs of chan0 and chan1 form the south row and those of
+chan2 and chan3 the row above. The control units (ssb, cfg_if, regs, gate,
+rst_clk) lie in the north band west of the keep-out, and readout lies at the
+east edge near the AXI pins. The keep-out is a placement and routing blockage
+on M1 to M7 at the northeast corner.
+
+12.4 Clock tree
+~~~~~~~~~~~~~~~
+
+clk_core enters on the north edge just west of the keep-out. A placed trunk on
+M6 and M7 with a non-default rule runs from the root mux to a tap level with
+the middle of the partition column, about 100 um west and 136 um south, and
+branches with matched lengths of about 100 um to the middle of each
+partition's east edge (y = 35, 102, 170 and 237 um). With the root mux this is
+about 360 um and 190 ps. Each partition's tree runs west along its long axis,
+about 250 um of M4 and M5 with one clock gate and two buffer levels, 270 ps.
+The insertion is thus 460 ps against the limit of 600 ps. The top's own sinks
+hang on a tree whose insertion is matched to 460 ps, and the skew across all
+clk_core registers is at most 100 ps.
+
+The clk_fab divider is clocked from an early branch beside the root, so the
+clk_fab registers arrive at about 400 ps, inside the clk_core window and under
+the 420 ps limit. The few clk_fab to clk_core bits take hold buffers. SRAM
+clock pins are taken off the tree before clock tree synthesis and driven about
+50 ps ahead of the local registers, which eases hold at the SRAM inputs. The
+grid's read-modify-write starts and ends at the same SRAM clock pin, so this
+costs it nothing. The clk_smp trees stay within 350 ps insertion and 80 ps skew.
+
+12.5 Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's grid has M1 and M2 followpin rails and vertical M5 straps, joined
+to the SRAMs' M4 rails, with its pins on M5. The top adds M5 straps in its own
+area, M6 and M7 straps over the partitions and SRAMs joined to the partitions'
+M5 pins, and an M8 and M9 mesh with its pins on M9. The drop inside a
+partition adds to the drop of the top's grid that feeds it, so the 3% static
+limit is shared out as 1% inside a partition and 2% at the top. SRAM power for
+the analysis is 6 mW per fakeram7_256x256, 3 mW per fakeram_256x64 and 2 mW
+per fakeram7_256x32.
+
+12.6 Routing layers
+~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M5 inside a partition and M1 to M7 at the top. M8 and M9
+carry power only.
+
+-------------------
+13 Timing budgets
+-------------------
+
+13.1 Corners and uncertainty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is met at SS, 0.63 V, 100 C with 5% OCV, and hold at SS, TT and FF in
+both modes, flat across the hierarchy. Setup uncertainty is 3% of each period
+(30 ps on clk_core) and hold uncertainty 8 ps. SLVT cells are at most 35% of
+each level. The planned critical paths are the grid read-modify-write, the SRAM
+read data into the transform, and the butterfly multiplier, which is pipelined
+for 1.0 GHz.
+
+Top port budgets count from the mean clock arrival at the port registers, so
+the insertion cancels at the ports. Every port register lies within 5% of the
+period of that mean (50 ps on clk_core).
+
+13.2 Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition port budgets are derived from the top's floorplan. Every
+partition port is registered on both sides, so a top-to-partition path is a
+flop, wire and buffers, and a flop. The partition's input delay and output
+delay on clk_core are each budgeted at 40% of the period (0.40 ns), to be
+confirmed from the top's placed floorplan. The smp\_ ports carry the die
+ports' budget (0.4 ns minimum, 3.7 ns maximum) plus the delay of the west
+strip's port buffers.
+
+13.3 Hold buffers
+~~~~~~~~~~~~~~~~~
+
+Hold buffers may take at most 8% of the standard-cell area in a partition and
+10% at the top, counted here in buffers of 0.0729 um2 (BUFx2_ASAP7_75t_R). The
+budgets are given in the following table.
+
+=========  ===============  ========  ===============  ==========================================
+level      cell area (um2)  budget    buffers          expected demand
+=========  ===============  ========  ===============  ==========================================
+partition  4,050            324 um2   about 4,400      338 SRAM input pins, chain links, boundary inputs
+top        2,550            255 um2   about 3,500      2,128 SRAM input pins, chain links, crossings
+=========  ===============  ========  ===============  ==========================================
+
+One buffer on every SRAM input pin of the top would take 155 um2, 61% of its
+budget, which is why the SRAM clock pins are driven early. The partition's
+budget is ample. Hold at top-to-partition paths at the fast corner draws on
+both budgets.
+
+13.4 Symbol gate latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate decision takes 3 clk_core cycles from its launch flop in the top to
+the sequencer flop (launch, a repeater flop at the partition's edge, the
+partition's input flop, the sequencer), against a limit of 4.
+
+13.5 Transform cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The work per window is given in the following table.
+
+=======================================  =============
+step                                     cycles
+=======================================  =============
+10 stages of 512 butterflies             5,120
+10 drains of at most 16 cycles           160
+power pass                               at most 800
+total                                    6,080
+=======================================  =============
+
+The total of about 6,100 cycles leaves 920 cycles (13%) under the 7,000-cycle
+requirement. The hard limit is the reuse of the half. Window k+2 opens in the
+same half Delta(s_k) + e_k - (1024 + T) samples after window k closes, which
+is 1,072 samples or 8,720 cycles at T = 96. At T = 128 with the most negative
+correction of H = 16 it is 1,032 samples (8,398 cycles), still above the
+requirement.
