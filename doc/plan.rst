@@ -270,8 +270,8 @@ reaches TRACK.lock_count, locked = 1. While locked, loss_run counts consecutive
 allowed corrections with abs(e) >= 2 and clears on one with abs(e) <= 1. When
 it reaches TRACK.loss_count at window k, locked = 0, both runs clear, and
 windows k+2 and k+3 take their nominal positions n_{k+2} and n_{k+3}. The
-correction of window k+1 is then neither applied nor counted. Tracking goes
-on from window k+2. A new start count, a sample reset and a core reset clear
+correction of window k+1 is then not applied to window k+3, but it still
+counts in the runs. Tracking goes on from window k+2. A new start count, a sample reset and a core reset clear
 the lock and both runs. lock_count and loss_count must be at least 1.
 
 -----------------
