@@ -1,0 +1,75 @@
+# ==============================================================================
+# config.mk : top level layout settings
+# ==============================================================================
+
+export DESIGN_NAME     = rtsa_top
+export DESIGN_NICKNAME = rtsa_top
+export PLATFORM        = asap7
+
+PROJECT_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))../..)
+FLOW_SCRIPTS  := $(PROJECT_ROOT)/flow/scripts
+
+# The partition's abstract and timing views, written from its placed or
+# finished database
+CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/top_flow/views
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rtsa_top.func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# LVT first gives the registers and clock buffers. Repair sees the slow and
+# fast corners together, each with the partition view of its own corner.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(CHANNEL_VIEWS)/rtsa_channel.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(CHANNEL_VIEWS)/rtsa_channel_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(CHANNEL_VIEWS)/rtsa_channel_fast.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# 1,028 rows of 0.27 um by 7,196 sites of 0.054 um, 1.4:1. The top's cells
+# and SRAMs fill 53% of the die less the partitions, their channels and the
+# keep-out.
+export DIE_AREA           = 0 0 388.584 277.56
+export CORE_AREA          = 0 0 388.584 277.56
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# ------------------------------------------------------------------------------
+# Macros, taps and power grid
+# ------------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.60
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/top_repair.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/top_placed.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Signals stay below M8, which with M9 carries only the grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

@@ -1,0 +1,8 @@
+# ==============================================================================
+# top_layer_rc.tcl : M8 and M9 resistance for drop analysis
+# ==============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of a grid that reaches them. The values follow the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
