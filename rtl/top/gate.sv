@@ -1,0 +1,252 @@
+// =============================================================================
+// gate.sv : slot and symbol of each window, symbol gate
+// =============================================================================
+module gate (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             run,
+  input  logic [55:0]      tdd,
+  input  logic [3:0]       timing_valid,
+  input  logic [3:0]       period_load,
+  input  logic [31:0]      period_start,
+  output logic [3:0][31:0] period,
+  input  logic [3:0]       sym_valid,
+  input  logic [3:0][31:0] sym_start,
+  output logic [3:0]       gate_valid,
+  output logic [3:0]       gate_enable,
+  output logic [3:0][1:0]  gate_slot,
+  output logic [3:0][3:0]  gate_symbol
+);
+
+  localparam logic [31:0] MARK_STEP     = -32'sd548;
+  localparam logic [16:0] PERIOD_LENGTH = 17'd61440;
+  localparam logic [4:0]  PERIOD_BIAS   = 5'b01111;
+  localparam logic [15:0] FIRST_LENGTH  = 16'd1160;
+  localparam logic [11:0] SYMBOL_LENGTH = 12'd1096;
+
+  typedef enum logic [3:0] {
+    STEP_IDLE,
+    STEP_MARK,
+    STEP_DIFFERENCE,
+    STEP_BIAS,
+    STEP_DIVIDE,
+    STEP_OFFSET,
+    STEP_SYMBOL,
+    STEP_NUMBER,
+    STEP_REPLY
+  } step_state_t;
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+
+    // -------------------------------------------------------------------------
+    // Period step and symbol number
+    // -------------------------------------------------------------------------
+
+    // The period start is stepped by the whole quotient of (m - PERIOD) over
+    // 61440 at once, as a restoring division of the difference biased by
+    // 61440 * 2^16. The result equals single steps of 61440 and takes 17
+    // cycles for any distance. The window start register is turned into m in
+    // place, and the division registers are reused for the symbol number.
+
+    step_state_t state;
+    logic        report_valid;
+    logic [31:0] mark;
+    logic [15:0] remainder;
+    logic [16:0] dividend;
+    logic [4:0]  count;
+    logic        long_offset;
+    logic [5:0]  number;
+    logic        restart;
+
+    logic [31:0] operand;
+    logic [31:0] difference;
+    logic [16:0] remainder_shifted;
+    logic        remainder_fits;
+    logic [11:0] symbol_shifted;
+    logic        symbol_fits;
+    logic [15:0] first_offset;
+
+    // one subtractor serves the mark, the difference and the new period
+    always_comb begin
+      case (state)
+        STEP_MARK:   operand = MARK_STEP;
+        STEP_OFFSET: operand = {16'h0000, remainder};
+        default:     operand = period[c];
+      endcase
+    end
+
+    assign difference        = mark - operand;
+    assign remainder_shifted = {remainder, dividend[16]};
+    assign remainder_fits    = remainder_shifted >= PERIOD_LENGTH;
+    assign symbol_shifted    = {remainder[10:0], dividend[5]};
+    assign symbol_fits       = symbol_shifted >= SYMBOL_LENGTH;
+    assign first_offset      = remainder - FIRST_LENGTH;
+
+    assign restart = period_load[c] && state != STEP_IDLE && state != STEP_MARK
+                     && state != STEP_REPLY;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        report_valid <= 1'b0;
+      end else begin
+        report_valid <= sym_valid[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        state       <= STEP_IDLE;
+        period[c]   <= '0;
+        mark        <= '0;
+        remainder   <= '0;
+        dividend    <= '0;
+        count       <= '0;
+        long_offset <= 1'b0;
+        number      <= '0;
+      end else begin
+        if (period_load[c]) begin
+          period[c] <= period_start;
+        end
+
+        if (sym_valid[c] && state == STEP_IDLE) begin
+          mark <= sym_start[c];
+        end
+
+        if (restart) begin
+          state <= STEP_DIFFERENCE;
+        end else begin
+          case (state)
+            STEP_IDLE: begin
+              if (report_valid) begin
+                state <= timing_valid[c] ? STEP_MARK : STEP_REPLY;
+              end
+            end
+
+            STEP_MARK: begin
+              mark  <= difference;
+              state <= STEP_DIFFERENCE;
+            end
+
+            STEP_DIFFERENCE: begin
+              remainder <= {difference[31], difference[31:17]};
+              dividend  <= difference[16:0];
+              state     <= STEP_BIAS;
+            end
+
+            STEP_BIAS: begin
+              remainder[15:11] <= remainder[15:11] + PERIOD_BIAS;
+              count            <= 5'd16;
+              state            <= STEP_DIVIDE;
+            end
+
+            STEP_DIVIDE: begin
+              remainder <= remainder_fits ? 16'(remainder_shifted - PERIOD_LENGTH)
+                                          : remainder_shifted[15:0];
+              dividend  <= {dividend[15:0], 1'b0};
+              count     <= count - 5'd1;
+              if (count == 5'd0) begin
+                state <= STEP_OFFSET;
+              end
+            end
+
+            STEP_OFFSET: begin
+              period[c]     <= difference;
+              long_offset   <= remainder >= FIRST_LENGTH;
+              remainder     <= {6'd0, first_offset[15:6]};
+              dividend[5:0] <= first_offset[5:0];
+              count         <= 5'd5;
+              state         <= STEP_SYMBOL;
+            end
+
+            STEP_SYMBOL: begin
+              remainder[10:0] <= symbol_fits ? 11'(symbol_shifted - SYMBOL_LENGTH)
+                                             : symbol_shifted[10:0];
+              dividend[5:0]   <= {dividend[4:0], symbol_fits};
+              count           <= count - 5'd1;
+              if (count == 5'd0) begin
+                state <= STEP_NUMBER;
+              end
+            end
+
+            STEP_NUMBER: begin
+              number <= long_offset ? dividend[5:0] + 6'd1 : 6'd0;
+              state  <= STEP_REPLY;
+            end
+
+            default: begin
+              state <= STEP_IDLE;
+            end
+          endcase
+        end
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Decision, launch flop and repeater
+    // -------------------------------------------------------------------------
+
+    logic [1:0] slot_value;
+    logic [3:0] symbol_value;
+    logic       enable_value;
+    logic       reply_valid;
+    logic       reply_enable;
+    logic [1:0] reply_slot;
+    logic [3:0] reply_symbol;
+
+    always_comb begin
+      if (number >= 6'd42) begin
+        slot_value   = 2'd3;
+        symbol_value = 4'(number - 6'd42);
+      end else if (number >= 6'd28) begin
+        slot_value   = 2'd2;
+        symbol_value = 4'(number - 6'd28);
+      end else if (number >= 6'd14) begin
+        slot_value   = 2'd1;
+        symbol_value = 4'(number - 6'd14);
+      end else begin
+        slot_value   = 2'd0;
+        symbol_value = number[3:0];
+      end
+      enable_value = run && tdd[number];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        reply_valid  <= 1'b0;
+        reply_enable <= 1'b0;
+        reply_slot   <= '0;
+        reply_symbol <= '0;
+      end else begin
+        reply_valid <= state == STEP_REPLY;
+        if (state == STEP_REPLY) begin
+          if (timing_valid[c]) begin
+            reply_enable <= enable_value;
+            reply_slot   <= slot_value;
+            reply_symbol <= symbol_value;
+          end else begin
+            reply_enable <= 1'b0;
+            reply_slot   <= 2'd0;
+            reply_symbol <= 4'd0;
+          end
+        end
+      end
+    end
+
+    // one repeater stage, placed at the partition's edge
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        gate_valid[c]  <= 1'b0;
+        gate_enable[c] <= 1'b0;
+        gate_slot[c]   <= '0;
+        gate_symbol[c] <= '0;
+      end else begin
+        gate_valid[c]  <= reply_valid;
+        gate_enable[c] <= reply_enable;
+        gate_slot[c]   <= reply_slot;
+        gate_symbol[c] <= reply_symbol;
+      end
+    end
+
+  end
+
+endmodule
