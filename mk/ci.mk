@@ -1,0 +1,63 @@
+# ==============================================================================
+# ci.mk : checks run on every landing
+# ==============================================================================
+
+PYTHON   ?= python3
+CI_OUT   ?= build/signoff-ci
+CI_CORES ?= 8
+
+# The layout tool's own database is not readable by the sign-off tools, so the
+# placement must leave a DEF beside it.
+CHANNEL_PLACED_DEF ?= $(CHANNEL_RESULTS)/3_place.def
+TOP_PLACED_DEF     ?= $(TOP_RESULTS)/3_place.def
+
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py
+BAD_FLOORPLAN   = tests/cases/floorplan_bad
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+# Steps run in order and the first failure stops the run.
+.PHONY: ci
+ci:
+	signoff run signoff/rtsa_channel.toml --only lock,design,bench -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_channel
+	signoff run signoff/rtsa_top.toml --only lock,design,bench -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_top
+	$(MAKE) --no-print-directory place-channel
+	$(MAKE) --no-print-directory equiv-channel
+	signoff run signoff/rtsa_channel.toml --early $(CHANNEL_PLACED_DEF) -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_channel.early
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/rtsa_top.toml --early $(TOP_NETLIST) -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_top.early
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan-channel
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan rules
+# ------------------------------------------------------------------------------
+.PHONY: check-floorplan-channel check-floorplan-top check-floorplan-bad
+check-floorplan-channel:
+	$(FLOORPLAN_CHECK) --level rtsa_channel --def $(CHANNEL_PLACED_DEF) \
+	  --config $(CHANNEL_CONFIG) --netlist $(CHANNEL_NETLIST)
+
+check-floorplan-top:
+	$(FLOORPLAN_CHECK) --level rtsa_top --def $(TOP_PLACED_DEF) \
+	  --config $(TOP_CONFIG) --netlist $(TOP_NETLIST) --var CHANNEL_VIEWS=$(abspath $(TOP_VIEWS))
+
+# The case holds a pin on the wrong edge and a cell in the keep-out. The check
+# must exit 1 and fail exactly the rules listed with the case.
+check-floorplan-bad:
+	@mkdir -p $(CI_OUT)
+	@log=$(CI_OUT)/floorplan_bad.log; \
+	$(FLOORPLAN_CHECK) --level rtsa_top --def $(BAD_FLOORPLAN)/rtsa_top.def \
+	  --config $(BAD_FLOORPLAN)/config.mk --only outline,keepout,pins,partitions,macros,layers \
+	  > $$log 2>&1; status=$$?; cat $$log; \
+	grep '^FAIL' $$log | cut -c7-28 | sed 's/ *$$//' | sort > $$log.failed; \
+	if [ $$status -eq 1 ] && sort $(BAD_FLOORPLAN)/expected_failures.txt | cmp -s - $$log.failed; then \
+	  echo "bad floorplan rejected as expected"; \
+	else \
+	  echo "bad floorplan: exit $$status, failed rules differ from $(BAD_FLOORPLAN)/expected_failures.txt"; \
+	  exit 1; \
+	fi
