@@ -125,7 +125,7 @@ SRAM input pins, and the top's own area at 53% utilization is 46,970 um2.
 2 Architecture changes
 -------------------------
 
-Changes to the architecture get the same review. The change made so far is
+Changes to the architecture get the same review. The changes made so far are
 listed below.
 
 =========================================  ===========================================================  ==================================
@@ -136,4 +136,12 @@ start_count[31:0]) on the partition's      the other east-edge ports and take th
 east edge, for R2-1                        edge then holds 200 pins on 62.1 um, one per 0.31 um,
                                            against an M4 pitch of 0.048 um. Floorplan and cell
                                            estimates are unchanged.
+HYPOTHESES = 4 (planned 8), set from the   Accepted. 4 x 25,278 + 25,813 = 126,925 cells, the nearest   test=pullin, test=dr1_step,
+first synthesis to bring the total         to 125,000 in the accepted range. A correction lies in       model self-checks at 4 and 8 lanes
+nearest 125,000 cells                      -2..1, so a 4-sample error takes three or four windows of
+                                           each loop instead of two. T >= 72 + H is met with margin.
+Rounded lag products and a strict          Accepted after a case found while the tracker was written:   model check
+quality test (32 * mag > q * E)            floored products of low-level noise (a few LSB) bias every   test_low_level_noise_never_corrects,
+                                           c(n) by half an LSB, and with E = 0 the old test (>=)        test=tdd_gap
+                                           passed, so a silent window corrected by -H/2 or at random.
 =========================================  ===========================================================  ==================================

@@ -94,7 +94,7 @@ scan_out       out  4      scan_clk  east   -                   chain outputs, t
 =============  ===  =====  ========  =====  ==================  ==============================================
 
 The smp\_ ports carry the die ports' budget plus the delay of the west strip's
-port buffers. rtsa_channel has one parameter, HYPOTHESES (default 8).
+port buffers. rtsa_channel has one parameter, HYPOTHESES (default 4).
 
 -----------------
 3 Register port

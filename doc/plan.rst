@@ -56,18 +56,25 @@ the real part (re) and the quadrature part the imaginary part (im).
 The design has two levels, listed below. The module and instance names are
 used in the RTL, the constraints, the flow and sign-off.
 
-=========  ============  ============================  =======================  ==========================================
-level      module        instances                     cells (estimate)         SRAMs
-=========  ============  ============================  =======================  ==========================================
-top        rtsa_top      1                             17,000                   8 x fakeram7_256x256
-partition  rtsa_channel  4 (u_chan0 to u_chan3)        27,000 each              4 x fakeram_256x64, 1 x fakeram7_256x32
-=========  ============  ============================  =======================  ==========================================
+=========  ============  ============================  ==================  =====================  ==========================================
+level      module        instances                     planned cells       first synthesis        SRAMs
+=========  ============  ============================  ==================  =====================  ==========================================
+top        rtsa_top      1                             17,000 (estimate)   25,813                 8 x fakeram7_256x256
+partition  rtsa_channel  4 (u_chan0 to u_chan3)        27,000 (estimate)   27,475 (H = 8)         4 x fakeram_256x64, 1 x fakeram7_256x32
+                                                                           25,278 (H = 4)
+=========  ============  ============================  ==================  =====================  ==========================================
 
 The whole block is about 125,000 cells and 28 SRAMs. The sizing parameter is
 HYPOTHESES (H below), the number of tracker lanes, a parameter of rtsa_channel
-with default 8 and legal even values 4 to 16. It is never overridden at
-instantiation. After the first full-size synthesis its default is set within
-that range to bring the total nearest 125,000 cells.
+with legal even values 4 to 16. It is never overridden at instantiation. At
+the first full-size synthesis a lane cost about 560 cells (25,278 cells per
+partition at H = 4, 26,400 at 6, 27,475 at 8 and 32,380 at 16), and the top
+came to 25,813 cells, well above its estimate. The default is therefore 4,
+which gives 126,925 cells in all, the nearest to 125,000 (131,413 at H = 6).
+The planned sizes are corrected to these measured figures: 25,300 cells per
+partition and 25,800 at the top. With four lanes a correction lies in -2..1
+samples, so an error of 4 samples is pulled in over three or four windows of
+each loop.
 
 The partition contains the following units, in data-flow order.
 
@@ -232,9 +239,13 @@ from the last start count as in section 3.3.
 For head index n in [0, T), with h = x(n) and t = x(n + 1024) taken from the
 raw samples before the fold::
 
-    c_re(n) = (t_re * h_re + t_im * h_im) >>> 8
-    c_im(n) = (t_im * h_re - t_re * h_im) >>> 8
-    e(n)    = (h_re^2 + h_im^2 + t_re^2 + t_im^2) >> 8
+    c_re(n) = (t_re * h_re + t_im * h_im + 128) >>> 8
+    c_im(n) = (t_im * h_re - t_re * h_im + 128) >>> 8
+    e(n)    = (h_re^2 + h_im^2 + t_re^2 + t_im^2 + 128) >> 8
+
+The products are rounded rather than floored. Flooring biases every c(n) of a
+low-level signal by half an LSB, and over 72 samples that bias reads as a
+correlation that the quality test would accept.
 
 4.2 Lanes and metric
 ~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +267,8 @@ A correction from window k is allowed only if all of these hold:
 - s_k != 0 (a long-prefix window never corrects),
 - the gate decision for window k had enable = 1,
 - window k was opened and closed normally,
-- 32 * mag(C_j*) >= q * E_j*, with q = TRACK.quality.
+- 32 * mag(C_j*) > q * E_j*, with q = TRACK.quality. The test is strict, so
+  a silent window (mag = E = 0) never corrects.
 
 Then e_k = o_j*. Otherwise e_k = 0 and the window coasts. A correction lies in
 -H/2..H/2-1, so a larger error is pulled in over further steps.
@@ -353,7 +365,7 @@ mantissa * 2^exponent in units of the squared unscaled transform output. The
 powers leave in order r = 0..65, at least 6 clk_core cycles apart, tagged with
 the slot and symbol of the window's gate decision. The spacing follows from
 two bins a cycle, and it leaves room for a grid update pair and a readout read
-between two powers, so the rbp_ port needs no flow control.
+between two powers, so the rbp\_ port needs no flow control.
 
 ------------------
 7 Top data path

@@ -28,6 +28,7 @@ SUM_BITS         = 22
 SUM_LIMIT        = (1 << SUM_BITS) - 1
 CHANNELS         = 4
 TOP_ID           = 0x52545341
+HYPOTHESES       = 4
 
 BITREV = [int(format(f, "010b")[::-1], 2) for f in range(POINTS)]
 
@@ -126,13 +127,14 @@ def lag_products(raw, taper):
     h_im = raw[:taper, 1]
     t_re = raw[POINTS:POINTS + taper, 0]
     t_im = raw[POINTS:POINTS + taper, 1]
-    c_re = (t_re * h_re + t_im * h_im) >> 8
-    c_im = (t_im * h_re - t_re * h_im) >> 8
-    energy = (h_re * h_re + h_im * h_im + t_re * t_re + t_im * t_im) >> 8
+    c_re = (t_re * h_re + t_im * h_im + 128) >> 8
+    c_im = (t_im * h_re - t_re * h_im + 128) >> 8
+    energy = (h_re * h_re + h_im * h_im + t_re * t_re + t_im * t_im + 128) >> 8
     return c_re, c_im, energy
 
 
-def tracker_lanes(raw, taper, hypotheses=8):
+
+def tracker_lanes(raw, taper, hypotheses=HYPOTHESES):
     """Per lane (C_re, C_im, E) over one normal prefix at offsets -H/2 .. H/2-1."""
     c_re, c_im, energy = lag_products(raw, taper)
     base = taper // 2 - 36
@@ -160,7 +162,7 @@ def tracker_peak(lanes, quality):
     metrics = [magnitude(c_re, c_im) - (energy >> 1) for c_re, c_im, energy in lanes]
     peak = metrics.index(max(metrics))
     c_re, c_im, energy = lanes[peak]
-    good = 32 * magnitude(c_re, c_im) >= quality * energy
+    good = 32 * magnitude(c_re, c_im) > quality * energy
     return peak, peak - hypotheses // 2, metrics, good
 
 
@@ -344,7 +346,7 @@ class Window:
 
 
 class Channel:
-    def __init__(self, index, hypotheses=8, gate=None):
+    def __init__(self, index, hypotheses=HYPOTHESES, gate=None):
         if hypotheses % 2 or not 4 <= hypotheses <= 16:
             raise ValueError("HYPOTHESES must be even, 4..16")
         self.index = index
@@ -529,7 +531,7 @@ class Channel:
 # ------------------------------------------------------------------------------
 
 class Top:
-    def __init__(self, samples=None, hypotheses=8):
+    def __init__(self, samples=None, hypotheses=HYPOTHESES):
         self.channels = [Channel(c, hypotheses, gate=self.gate_decision) for c in range(CHANNELS)]
         for channel in self.channels:
             channel.on_powers = self.grid_powers

@@ -35,8 +35,8 @@ def always_enabled(channel, start):
     return (1, 0, 0)
 
 
-def run_channel(signal, length, taper=96, track=None):
-    channel = model.Channel(0, gate=always_enabled)
+def run_channel(signal, length, taper=96, track=None, hypotheses=model.HYPOTHESES):
+    channel = model.Channel(0, hypotheses, gate=always_enabled)
     channel.twiddle = list(TABLE)
     channel.write(0x100, 1)
     channel.write(0x101, taper)
@@ -166,7 +166,7 @@ def test_placement():
 def test_step_of_three_samples_settles_and_locks():
     for seed in (11, 12, 21):
         signal = gen_cases.Signal(level=2500, steps=[(3, 3)], noise=30, seed=seed)
-        channel = run_channel(signal, 17700)
+        channel = run_channel(signal, 17700, hypotheses=8)
         windows = channel.closed_windows()
         assert [w.error for w in windows[:4]] == [0, 0, 0, 3]
         assert windows[4].error in (2, 3)
@@ -176,10 +176,28 @@ def test_step_of_three_samples_settles_and_locks():
         assert channel.locked
 
 
+def test_step_and_pull_in_at_the_default_lanes():
+    # with 4 lanes a step corrects by at most +1 per window of each loop
+    for steps, delay, final in (([(3, 3)], 0, 3), ([], 4, 4), ([], -4, -4)):
+        signal = gen_cases.Signal(level=2500, steps=steps, delay=delay, noise=30, seed=11)
+        channel = run_channel(signal, 17700)
+        windows = channel.closed_windows()
+        assert all(-2 <= w.error <= 1 for w in windows)
+        assert windows[-1].start - windows[-1].nominal == final
+        assert channel.locked
+
+
+def test_low_level_noise_never_corrects():
+    for noise in (1, 3, 10):
+        signal = gen_cases.Signal(level=0, noise=noise, seed=5)
+        channel = run_channel(signal, 9000)
+        assert not any(w.allowed for w in channel.closed_windows())
+
+
 def test_pull_in_from_both_edges():
     for delay, first in ((4, 3), (-4, -4)):
         signal = gen_cases.Signal(level=2500, delay=delay, noise=200, seed=12)
-        channel = run_channel(signal, 17700)
+        channel = run_channel(signal, 17700, hypotheses=8)
         windows = channel.closed_windows()
         assert windows[1].error == first
         assert windows[-1].start - windows[-1].nominal in (delay - 1, delay, delay + 1)
@@ -188,7 +206,7 @@ def test_pull_in_from_both_edges():
 
 def test_long_prefix_window_never_corrects():
     signal = gen_cases.Signal(level=2500, delay=3, noise=30, seed=13)
-    channel = run_channel(signal, 17700)
+    channel = run_channel(signal, 17700, hypotheses=8)
     windows = channel.closed_windows()
     assert windows[0].symbol == 0 and windows[0].error == 0 and not windows[0].allowed
     assert windows[1].error == 3
@@ -196,7 +214,7 @@ def test_long_prefix_window_never_corrects():
 
 def test_loss_returns_to_nominal_grid():
     signal = gen_cases.Signal(level=2500, steps=[(8, 3)], noise=20, seed=14)
-    channel = run_channel(signal, 15000, track=0x1408)
+    channel = run_channel(signal, 15000, track=0x1408, hypotheses=8)
     windows = channel.closed_windows()
     lost = next(w for w in windows if w.k >= 2 and windows[w.k - 1].locked and not w.locked)
     assert abs(lost.error) >= 2
@@ -206,7 +224,7 @@ def test_loss_returns_to_nominal_grid():
 
 def test_silent_window_coasts_even_at_quality_zero():
     signal = gen_cases.Signal(level=2500, delay=2, noise=40, seed=15)
-    channel = model.Channel(0, gate=lambda c, start: (int(start < 5000), 0, 0))
+    channel = model.Channel(0, 8, gate=lambda c, start: (int(start < 5000), 0, 0))
     channel.twiddle = list(TABLE)
     channel.write(0x100, 1)
     channel.write(0x102, 0x1400)

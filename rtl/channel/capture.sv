@@ -2,7 +2,7 @@
 // capture.sv : symbol window capture, taper fold and timing tracker
 // =============================================================================
 module capture #(
-  parameter int HYPOTHESES = 8
+  parameter int HYPOTHESES = 4
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -241,6 +241,8 @@ module capture #(
   logic [32:0] collect_real;
   logic [24:0] collect_imag;
   logic [33:0] collect_energy;
+  logic [24:0] rounded_real;
+  logic [24:0] rounded_energy;
   logic [15:0] collect_tail_real;
   logic [15:0] collect_tail_imag;
   logic [6:0]  collect_index;
@@ -834,6 +836,11 @@ module capture #(
   // ---------------------------------------------------------------------------
   // The job's tail sample and index are copied with the first product,
   // before the next job can replace them.
+  // products and energies are rounded, not floored, so that low-level noise
+  // leaves no bias for the quality test to mistake for correlation
+  assign rounded_real   = 25'((collect_real + 33'd128) >> 8);
+  assign rounded_energy = 25'((collect_energy + 34'd128) >> 8);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       collect_k1        <= '0;
@@ -864,7 +871,7 @@ module capture #(
             collect_last      <= job_last;
           end
           3'd1: collect_real     <= 33'(collect_k1 - product);
-          3'd2: collect_imag     <= 25'((collect_k1 - product) >> 8);
+          3'd2: collect_imag     <= 25'((collect_k1 - product + 34'd128) >> 8);
           3'd3: collect_energy   <= product + {collect_real, 1'b0};
           3'd4: collect_energy   <= collect_energy + product;
           3'd5: result_fold_real <= fold_round(product, collect_tail_real);
@@ -873,9 +880,9 @@ module capture #(
             result_valid     <= 1'b1;
             result_index     <= collect_index;
             result_last      <= collect_last;
-            result_real      <= collect_real[32:8];
+            result_real      <= rounded_real;
             result_imag      <= collect_imag;
-            result_energy    <= collect_energy[32:8];
+            result_energy    <= rounded_energy;
           end
         endcase
       end

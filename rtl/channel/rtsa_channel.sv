@@ -2,7 +2,7 @@
 // rtsa_channel.sv : channel partition top
 // =============================================================================
 module rtsa_channel #(
-  parameter int HYPOTHESES = 8
+  parameter int HYPOTHESES = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

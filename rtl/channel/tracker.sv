@@ -2,7 +2,7 @@
 // tracker.sv : prefix correlator lanes, peak search and timing loop
 // =============================================================================
 module tracker #(
-  parameter int HYPOTHESES = 8
+  parameter int HYPOTHESES = 4
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -300,9 +300,10 @@ module tracker #(
   logic        use_nominal;
   logic [11:0] delta;
 
-  // the quality test 32 * mag >= q * E, with q * E formed above
+  // the quality test 32 * mag > q * E, with q * E formed above; it is strict
+  // so that a silent window (mag = E = 0) never corrects
   assign permitted   = held_measured & held_gate & (held_symbol != 6'd0)
-                     & ({best_magnitude, 5'd0} >= {1'b0, weighed});
+                     & ({best_magnitude, 5'd0} > {1'b0, weighed});
   assign small_error = ($signed(correction) >= -8'sd1) & ($signed(correction) <= 8'sd1);
   assign lock_next   = (lock_run == 4'd15) ? lock_run : lock_run + 4'd1;
   assign loss_next   = (loss_run == 4'd15) ? loss_run : loss_run + 4'd1;
