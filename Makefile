@@ -6,6 +6,8 @@
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include tools/top_flow.mk
+include mk/ci.mk
 
 # ------------------------------------------------------------------------------
 # Implementation
@@ -13,7 +15,10 @@ include tools/flow.mk
 # synth-channel   channel partition netlist
 # synth-top       top netlist, with the partition as a black box
 # place-channel   channel partition through global and detailed placement
+# channel-views   partition LEF and Liberty views for the top
+# place-top       top through global and detailed placement
+# ci              the checks run on every landing
 
 .PHONY: help
 help:
-	@echo "targets: synth-channel synth-top place-channel"
+	@echo "targets: synth-channel synth-top place-channel channel-views place-top ci"

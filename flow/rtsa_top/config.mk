@@ -9,8 +9,8 @@ export PLATFORM        = asap7
 PROJECT_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))../..)
 FLOW_SCRIPTS  := $(PROJECT_ROOT)/flow/scripts
 
-# The partition's abstract and timing views, written from its placed or
-# finished database
+# The partition's abstract and timing views, from its placed or finished
+# database
 CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/top_flow/views
 
 # ------------------------------------------------------------------------------
@@ -30,18 +30,18 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(CHANNEL_VIEWS)/rtsa_channel.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
-                         $(CHANNEL_VIEWS)/rtsa_channel_slow.lib
+                         $(CHANNEL_VIEWS)/rtsa_channel_SS.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
-                         $(CHANNEL_VIEWS)/rtsa_channel_fast.lib
+                         $(CHANNEL_VIEWS)/rtsa_channel_FF.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 1,028 rows of 0.27 um by 7,196 sites of 0.054 um, 1.4:1. The top's cells
+# 1,016 rows of 0.27 um by 7,112 sites of 0.054 um, 1.4:1. The top's cells
 # and SRAMs fill 53% of the die less the partitions, their channels and the
 # keep-out.
-export DIE_AREA           = 0 0 388.584 277.56
-export CORE_AREA          = 0 0 388.584 277.56
+export DIE_AREA           = 0 0 384.048 274.32
+export CORE_AREA          = 0 0 384.048 274.32
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # ------------------------------------------------------------------------------
@@ -56,10 +56,14 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY                 = 0.60
+# Global placement runs on to 1% overflow, because the few cells that it
+# leaves over a partition are legalized up to 100 um away.
+export PLACE_DENSITY                 = 0.75
+export GLOBAL_PLACEMENT_ARGS         = -overflow 0.01
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/top_repair.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/top_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/top_placed.tcl
 
 # ------------------------------------------------------------------------------

@@ -2,8 +2,9 @@
 # top_channel_views.tcl : partition abstract and timing view
 # ==============================================================================
 
-# One session writes one corner. With both corners loaded, the fast view
-# takes the slow clock-to-output, which would hide hold misses at the top.
+# One session writes one corner (SS, TT or FF). With several loaded, the
+# fast view takes the slow clock-to-output, which would hide hold misses at
+# the top.
 set corner   $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -12,7 +13,6 @@ set out_dir  $::env(VIEW_DIR)
 # ------------------------------------------------------------------------------
 # Libraries of the corner
 # ------------------------------------------------------------------------------
-set process [dict get {slow SS fast FF} $corner]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -21,11 +21,11 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 
 foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
@@ -50,6 +50,6 @@ set_clock_latency -source 0 [all_clocks]
 # ------------------------------------------------------------------------------
 write_timing_model -library_name rtsa_channel_$corner $out_dir/rtsa_channel_$corner.lib
 
-if {$corner eq "slow"} {
+if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/rtsa_channel.lef
 }

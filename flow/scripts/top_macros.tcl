@@ -15,6 +15,39 @@ proc snap_up {value step} {
   return [expr {(($value + $step - 1) / $step) * $step}]
 }
 
+# Rows are split around an area that must stay free, so that neither taps
+# nor followpin rails are drawn inside it.
+proc cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site    [$row getSite]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $x) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $west_sites $spacing
+    }
+    set east_x [expr {$x + (($x1 - $x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($row_end - $east_x) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL \
+        $east_sites $spacing
+    }
+  }
+}
+
+proc keep_clear {x0 y0 x1 y1} {
+  odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
+  cut_rows $x0 $y0 $x1 $y1
+}
+
 proc place_fixed {inst orient x y} {
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -35,29 +68,14 @@ set grid_y [microns 0.048]
 # ------------------------------------------------------------------------------
 # PLL keep-out
 # ------------------------------------------------------------------------------
-# The rows are cut short at the keep-out, so that neither taps nor followpin
-# rails are drawn inside it.
 set keepout   [microns 50.0]
 set keepout_x [expr {[$die xMax] - $keepout}]
 set keepout_y [expr {[$die yMax] - $keepout}]
 
-odb::dbBlockage_create $block $keepout_x $keepout_y [$die xMax] [$die yMax]
+keep_clear $keepout_x $keepout_y [$die xMax] [$die yMax]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     $keepout_x $keepout_y [$die xMax] [$die yMax]
-}
-
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} continue
-  set site    [$row getSite]
-  set name    [$row getName]
-  set orient  [$row getOrient]
-  set spacing [$row getSpacing]
-  lassign [$row getOrigin] x y
-  set sites [expr {($keepout_x - $x) / $spacing}]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
 }
 
 # ------------------------------------------------------------------------------
@@ -76,24 +94,24 @@ if {[dict size $partitions] != 4} {
   error "expected four partitions u_chan0 to u_chan3, found [dict keys $partitions]"
 }
 
-set partition_w [[[dict get $partitions 0] getMaster] getWidth]
-set partition_h [[[dict get $partitions 0] getMaster] getHeight]
-set strip       [microns 8.0]
-set channel     [microns 5.0]
-set step        [snap_up [expr {$partition_h + $channel}] $grid_y]
-set column_h    [expr {3 * $step + $partition_h}]
-set partition_x [snap_up [expr {[$die xMin] + $strip}] $grid_x]
-set partition_y [snap_up [expr {[$die yMin] + ([$die dy] - $column_h) / 2}] $grid_y]
+set partition_width  [[[dict get $partitions 0] getMaster] getWidth]
+set partition_height [[[dict get $partitions 0] getMaster] getHeight]
+set strip            [microns 8.0]
+set channel_gap      [microns 5.0]
+set step             [snap_up [expr {$partition_height + $channel_gap}] $grid_y]
+set column_height    [expr {3 * $step + $partition_height}]
 
-if {$column_h > [$die dy]} {
-  error "partition column of [expr {double($column_h) / $dbu}] um exceeds the die"
+if {$column_height > [$die dy]} {
+  error "partition column of [expr {double($column_height) / $dbu}] um exceeds the die"
 }
+set partition_x [snap_up [expr {[$die xMin] + $strip}] $grid_x]
+set partition_y [snap_up [expr {[$die yMin] + ([$die dy] - $column_height) / 2}] $grid_y]
 
 foreach index {0 1 2 3} {
   place_fixed [dict get $partitions $index] R0 \
     $partition_x [expr {$partition_y + $index * $step}]
 }
-set partition_east [expr {$partition_x + $partition_w}]
+set partition_east [expr {$partition_x + $partition_width}]
 
 # The channels and the margins above and below the column are left to the
 # router, since cells there crowd the partitions' pin edges. The west strip
@@ -101,12 +119,12 @@ set partition_east [expr {$partition_x + $partition_w}]
 set edges [list [$die yMin]]
 foreach index {0 1 2 3} {
   set y [expr {$partition_y + $index * $step}]
-  lappend edges $y [expr {$y + $partition_h}]
+  lappend edges $y [expr {$y + $partition_height}]
 }
 lappend edges [$die yMax]
 foreach {y0 y1} $edges {
   if {$y1 > $y0} {
-    odb::dbBlockage_create $block $partition_x $y0 $partition_east $y1
+    keep_clear $partition_x $y0 $partition_east $y1
   }
 }
 
@@ -127,72 +145,51 @@ if {[dict size $banks] != 8} {
   error "expected eight grid banks, found [dict keys $banks]"
 }
 
-set bank_w     [[[dict get $banks 0] getMaster] getWidth]
-set bank_h     [[[dict get $banks 0] getMaster] getHeight]
-set logic_gap  [microns 8.0]
-set engine_gap [microns 10.5]
-set row_gap    [microns 5.0]
-set rows_x     [snap_up [expr {$partition_east + $logic_gap}] $grid_x]
+set bank_width  [[[dict get $banks 0] getMaster] getWidth]
+set bank_height [[[dict get $banks 0] getMaster] getHeight]
+set logic_gap   [microns 8.0]
+set engine_gap  [microns 10.5]
+set row_gap     [microns 5.0]
+set rows_x      [snap_up [expr {$partition_east + $logic_gap}] $grid_x]
 
 foreach {row channels} {0 {0 1} 1 {2 3}} {
-  set y [snap_up [expr {$partition_y + $row * ($bank_h + $row_gap)}] $grid_y]
+  set y [snap_up [expr {$partition_y + $row * ($bank_height + $row_gap)}] $grid_y]
   set x $rows_x
-  foreach chan $channels {
-    place_fixed [dict get $banks [expr {2 * $chan}]] MY $x $y
-    set x [snap_up [expr {$x + $bank_w + $engine_gap}] $grid_x]
-    place_fixed [dict get $banks [expr {2 * $chan + 1}]] R0 $x $y
-    set x [snap_up [expr {$x + $bank_w}] $grid_x]
+  foreach channel $channels {
+    place_fixed [dict get $banks [expr {2 * $channel}]] MY $x $y
+    set x [snap_up [expr {$x + $bank_width + $engine_gap}] $grid_x]
+    place_fixed [dict get $banks [expr {2 * $channel + 1}]] R0 $x $y
+    set x [snap_up [expr {$x + $bank_width}] $grid_x]
   }
   if {$x > [$die xMax]} {
     error "grid bank row $row ends at [expr {double($x) / $dbu}] um, beyond the die"
   }
 }
-set banks_north [expr {$y + $bank_h}]
 
 # ------------------------------------------------------------------------------
-# Unit regions
+# Sample clock muxes
 # ------------------------------------------------------------------------------
-# The named cells of each unit are held in their band. Cells that synthesis
-# left without a unit name follow them by connectivity.
-proc unit_region {name box patterns} {
-  set block  [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
+# Each clk_smp root mux is drawn into the west strip, level with its
+# partition's clk_smp pin, by a region that holds for global placement. The
+# control units and the readout need none, since their pins and the grid
+# banks draw them to their bands.
+set margin [microns 1.0]
+set half   [microns 3.0]
+foreach index {0 1 2 3} {
+  set inst    [dict get $partitions $index]
+  set pin_box [[[$inst findITerm clk_smp] getMTerm] getBBox]
+  set pin_y   [expr {[[$inst getBBox] yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set region [odb::dbRegion_create $block clk_smp$index]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[regexp $pattern [$inst getName]]} {
-        $region addInst $inst
-        incr members
-        break
-      }
+  odb::dbBox_create $region [$die xMin] [expr {$pin_y - $half}] \
+    [expr {$partition_x - $margin}] [expr {$pin_y + $half}]
+
+  set pattern [format {^u_rst_clk\.g_smp_root\\?\[%d\\?\]\.} $index]
+  foreach cell [$block getInsts] {
+    if {[regexp $pattern [$cell getName]]} {
+      $region addInst $cell
     }
   }
-  puts "region $name: $members cells"
-}
-
-set margin [microns 1.0]
-set band_y [expr {$banks_north + $row_gap}]
-
-# Control in the north band, west of the keep-out
-unit_region control \
-  [list [expr {$partition_east + $margin}] $band_y [expr {$keepout_x - $margin}] [$die yMax]] \
-  {{^u_ssb\.} {^u_cfg_if\.} {^u_regs\.} {^u_gate\.} {^u_rst_clk\.(?!g_smp_root)}}
-
-# Readout at the east edge, under the keep-out and beside the AXI pins
-unit_region readout \
-  [list $keepout_x $band_y [$die xMax] [expr {$keepout_y - $margin}]] \
-  {{^u_readout\.}}
-
-# Each sample clock mux in the west strip, level with its partition's
-# clk_smp pin
-set half [microns 3.0]
-foreach index {0 1 2 3} {
-  set inst [dict get $partitions $index]
-  set pin_box [[[$inst findITerm clk_smp] getMTerm] getBBox]
-  set pin_y [expr {[[$inst getBBox] yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  unit_region clk_smp$index \
-    [list [$die xMin] [expr {$pin_y - $half}] [expr {$partition_x - $margin}] [expr {$pin_y + $half}]] \
-    [list [format {^u_rst_clk\.g_smp_root\\?\[%d\\?\]\.} $index]]
+  puts "clk_smp$index mux: [llength [$region getRegionInsts]] cells"
 }

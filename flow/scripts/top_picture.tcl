@@ -23,7 +23,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-gui::fit
+gui::set_display_controls "Blockages/*" visible true
 
 # The whole die, named as an area, since a picture of the fitted view alone
 # is not written offscreen

@@ -14,9 +14,13 @@ proc port_names {patterns} {
   return [lmap port [get_ports $patterns] { get_name $port }]
 }
 
-set keepout   [expr {round(50.0 * $dbu)}]
-set keepout_x [expr {[$die xMax] - $keepout}]
-set keepout_y [expr {[$die yMax] - $keepout}]
+# The keep-out is the blockage in the north-east corner.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keepout_x [$box xMin]
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Sample links (west)
@@ -60,18 +64,18 @@ set_io_pin_constraint -region top:$north_x0-$north_x1 -pin_names [port_names \
 # ------------------------------------------------------------------------------
 # AXI4-Stream (east)
 # ------------------------------------------------------------------------------
-# The readout band lies under the keep-out, above the upper grid bank row.
-# The pins run from the middle of that row up to the keep-out.
-set banks_north 0
-set bank_h      0
+# The readout settles at the east edge between the two grid bank rows, whose
+# read data it gathers. The pins span the two rows' middles beside it.
+set banks_south [$die yMax]
+set banks_north [$die yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
-  set banks_north [expr {max($banks_north, [[$inst getBBox] yMax])}]
-  set bank_h      [[$inst getMaster] getHeight]
+  set box [$inst getBBox]
+  set banks_south [expr {min($banks_south, [$box yMin] + [$box dy] / 2)}]
+  set banks_north [expr {max($banks_north, [$box yMax] - [$box dy] / 2)}]
 }
-set east_y0 [um [expr {$banks_north - $bank_h / 2}]]
-set east_y1 [um [expr {$keepout_y - round(2.0 * $dbu)}]]
-set_io_pin_constraint -region right:$east_y0-$east_y1 -pin_names [port_names axis_*]
+set_io_pin_constraint -region right:[um $banks_south]-[um $banks_north] \
+  -pin_names [port_names axis_*]
 
 # ------------------------------------------------------------------------------
 # Test (south)

@@ -33,6 +33,7 @@ proc box_area {box} {
 
 set cell_area      0.0
 set cell_count     0
+set slvt_count     0
 set sram_area      0.0
 set partition_area 0.0
 set partitions     {}
@@ -47,6 +48,7 @@ foreach inst [$block getInsts] {
   } elseif {![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
+    if {[string match *_SL [$master getName]]} { incr slvt_count }
   }
 }
 
@@ -84,6 +86,8 @@ foreach {label value} [list \
 lappend lines [format "%-12s %10d" "cell count" $cell_count]
 lappend lines [format "%-12s %10.1f %%" utilization \
   [expr {100.0 * ($cell_area + $sram_area) / $own_area}]]
+lappend lines [format "%-12s %10.1f %%" "SLVT share" \
+  [expr {100.0 * $slvt_count / max($cell_count, 1)}]]
 
 set file [open $report w]
 puts $file [join $lines "\n"]

@@ -135,3 +135,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan chain $port: [llength $flops] flops"
 }
 puts "scan stitch: $lockups lockup latches"
+
+# The grid's connection rules were applied before the latches and buffers
+# existed, so they are applied again.
+global_connect
