@@ -153,6 +153,23 @@ def setup(reflevel, tdd=(0xFFFFFFFF, 0x00FFFFFF), partition_writes=()):
     return commands
 
 
+def register_patterns():
+    """Write and read back every writable bit of the RW registers with two patterns."""
+    commands = []
+    fields = [(0x0001, 0x1), (0x0004, 0xFFFFFFFF), (0x0005, 0x00FFFFFF), (0x0006, 0x3F3F3F3F)]
+    fields += [(channel_register(c, 0x100), 0x1) for c in range(4)]
+    fields += [(channel_register(c, 0x102), 0xFF1F) for c in range(4)]
+    for pattern in (0xA5A5A5A5, 0x5A5A5A5A):
+        for address, mask in fields:
+            commands.append(["W", address, pattern & mask])
+            commands.append(["R", address, pattern & mask, mask])
+    for c in range(4):
+        commands.append(["W", channel_register(c, 0x101), 0x40 + 0x1A * c])
+        commands.append(["R", channel_register(c, 0x101), min(128, max(88, (0x40 + 0x1A * c) & 0xFE)), 0xFF])
+    commands.append(["W", 0x0001, 0])
+    return commands
+
+
 def reflevel_word(levels):
     return sum((level & 0x3F) << (8 * c) for c, level in enumerate(levels))
 
@@ -332,42 +349,52 @@ The testbench's transform_cycles figure must stay within 7000 on this case.
 
 def case_dr1_step(trace):
     length = 17700
-    signal = Signal(period_start=0, level=2500, modulation="qpsk", steps=[(3, 3)], noise=30, seed=201)
-    samples = [build_stream(signal, length)] + [silence(length)] * 3
-    setup_commands = setup(0) + [ssb(0, 0, 0)]
+    signals = [Signal(period_start=0, level=2500, modulation="qpsk", steps=[(3, 3)], noise=30, seed=201),
+               Signal(period_start=0, level=3000, modulation="qam16", steps=[(4, -3)], noise=30, seed=202),
+               Signal(period_start=0, level=2000, modulation="qpsk", steps=[(5, 2)], noise=30, seed=203)]
+    samples = [build_stream(signal, length) for signal in signals] + [silence(length)]
+    setup_commands = setup(0, partition_writes=[(channel_register(2, 0x101), 104)])
+    setup_commands += [ssb(c, 0, 0) for c in range(4)]
     run_commands = [["G", length], ["D", DRAIN]]
-    run_commands += status_checks([0])
-    run_commands += [["O", 0x1, 0], ["E"]]
+    run_commands += status_checks(range(4))
+    run_commands += [["O", 0xF, 0], ["E"]]
     notes = """
-Timing step on channel 0: from symbol 3 on, the signal arrives 3 samples late (3 unrelated
-samples follow symbol 2, and every prefix keeps its length). Windows 3 and 4 measure +3 and
-move windows 5 and 6, which then measure 0. Lock needs four small corrections in a row, so it
-is reached at symbol 8 and held to the end. STATUS of partition 0 is checked for locked, placed and the last error, and the
-channel's grid is read against the model. Channels 1 to 3 carry zeros and get no SSB message.
+Timing steps on three channels, with a silent fourth. The signal of channel 0 arrives 3
+samples late from symbol 3 on (3 unrelated samples follow symbol 2, and every prefix keeps
+its length), channel 1 3 samples early from symbol 4 on, and channel 2 2 samples late from
+symbol 5 on, with WINDOW written 104. With four lanes a correction lies in -2..1, so each loop
+of even or odd windows takes up to three corrections to settle. Lock needs four small
+corrections in a row and is held to the end. Channel 3 carries zeros: its windows open and
+are transformed, but never correct, so it never locks and its grid holds zeros. STATUS of
+every partition is checked for locked, placed and the last error, and all four grids are
+read against the model.
 """
-    return finish("dr1_step", samples, setup_commands, run_commands, notes, [0],
-                  reflevels=lambda top: [reflevel_for(top, 0, 3), 0, 0, 0], trace=trace)
+    return finish("dr1_step", samples, setup_commands, run_commands, notes, range(4),
+                  reflevels=lambda top: [reflevel_for(top, c, 3) for c in range(3)] + [0], trace=trace)
 
 
 def case_pullin(trace):
     length = 17700
     signals = [Signal(period_start=0, level=2500, modulation="qpsk", delay=4, noise=400, seed=301),
-               Signal(period_start=0, level=2500, modulation="qam16", delay=-4, noise=400, seed=302)]
-    samples = [build_stream(signal, length) for signal in signals] + [silence(length)] * 2
-    setup_commands = setup(0) + [ssb(0, 0, 0), ssb(1, 0, 0)]
+               Signal(period_start=0, level=2500, modulation="qam16", delay=-4, noise=400, seed=302),
+               Signal(period_start=0, level=2500, modulation="qpsk", delay=2, noise=200, seed=303),
+               Signal(period_start=0, level=2500, modulation="qam16", delay=-2, noise=200, seed=304)]
+    samples = [build_stream(signal, length) for signal in signals]
+    setup_commands = setup(0, partition_writes=[(channel_register(2, 0x101), 120),
+                                                (channel_register(3, 0x101), 104)])
+    setup_commands += [ssb(c, 0, 0) for c in range(4)]
     run_commands = [["G", length], ["D", DRAIN]]
-    run_commands += status_checks([0, 1])
-    run_commands += [["O", 0x3, 0], ["E"]]
+    run_commands += status_checks(range(4))
+    run_commands += [["O", 0xF, 0], ["E"]]
     notes = """
-Pull-in from the edges of the lane range with noise (signal 2500 rms, noise 400 rms per
-component). Channel 0 starts 4 samples late, outside the lanes' reach of +3, so it takes a
-step of +3 and then +1. Channel 1 starts 4 samples early and is corrected by -4 in one step.
-Both channels are locked at the end; the top STATUS check includes sym_lock in bits [11:8]
-and timing valid in bits [7:4].
+Pull-in with noise on four channels. Channels 0 and 1 start 4 samples late and early (signal
+2500 rms, noise 400 rms per component), beyond the four lanes' reach of -2..1, so they are
+pulled in over several corrections of each loop. Channels 2 and 3 start 2 samples late and
+early with WINDOW written 120 and 104. Every channel is locked at the end; the top STATUS
+check includes sym_lock in bits [11:8] and timing valid in bits [7:4].
 """
-    return finish("pullin", samples, setup_commands, run_commands, notes, [0, 1],
-                  reflevels=lambda top: [reflevel_for(top, 0, 3), reflevel_for(top, 1, 3), 0, 0],
-                  trace=trace)
+    return finish("pullin", samples, setup_commands, run_commands, notes, range(4),
+                  reflevels=lambda top: [reflevel_for(top, c, 3) for c in range(4)], trace=trace)
 
 
 def case_fullscale(trace):
@@ -431,7 +458,7 @@ def case_ssb_start(trace):
     signals = [Signal(period_start=boundary, level=2500, modulation="qpsk", noise=40, seed=601 + c)
                for c in range(4)]
     samples = [build_stream(signal, length) for signal in signals]
-    setup_commands = setup(0)
+    setup_commands = register_patterns() + setup(0)
     setup_commands += [ssb(0, 0, boundary),
                        ssb(1, 1, boundary + model.SLOT_OFFSETS[1]),
                        ssb(2, 3, boundary - model.PERIOD_SAMPLES + model.SLOT_OFFSETS[3]),
@@ -446,7 +473,10 @@ start through a different slot: channel 0 slot 0 at 500, channel 1 slot 1 at 159
 the samples), channel 2 slot 3 and channel 3 slot 2 at counts below zero (sent as 32-bit
 wrapped values). The symbol-55 window of the earlier period would start before the placement
 margin, so every channel's first window is symbol 0 of the new period, starting at sample 552.
-The top's PERIOD registers must all read 500 (0x1f4) after the run.
+The top's PERIOD registers must all read 500 (0x1f4) after the run. Before the setup, every
+writable bit of CTRL, TDD0, TDD1 and REFLEVEL at the top and of CTRL, TRACK and WINDOW in
+each partition is written and read back with two complementary patterns, and WINDOW is
+checked to clamp to 88..128 and clear bit 0.
 """
     return finish("ssb_start", samples, setup_commands, run_commands, notes, range(4),
                   reflevels=lambda top: [reflevel_for(top, c, 3) for c in range(4)], trace=trace)
