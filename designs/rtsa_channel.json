@@ -80,7 +80,7 @@
       "+test=readout_reset +seed=5 +verilator+rand+reset+2",
       "+test=cfg_reset_pending +seed=7",
       "+test=grid_init +seed=9 +verilator+rand+reset+2",
-      "+test=sample_reset +case=ssb_start +seed=13"
+      "+test=sample_reset +seed=13"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_chan0"

@@ -21,7 +21,6 @@ module rtsa_tb;
   localparam int BEATS_PER_CHANNEL = 1008;
   localparam int GRID_INIT_CYCLES  = 256;
   localparam int TRANSFORM_LIMIT   = 7000;
-  localparam int SAMPLES_PER_TDD   = 61440;
 
   // Synchronous resets reach the flops a few cycles after the pin, so the
   // monitors allow this many clk_core cycles before they expect reset outputs.
@@ -259,7 +258,6 @@ module rtsa_tb;
   int      core_run_cycles    = 0;
   int      cfg_reset_edges    = 0;
   realtime core_release_time  = 0.0;
-  realtime cfg_release_time   = 0.0;
   realtime smp_release_time [4] = '{default: 0.0};
 
   always @(negedge clk_core) begin
@@ -281,7 +279,6 @@ module rtsa_tb;
   end
 
   always @(posedge rst_core_n) core_release_time = $realtime;
-  always @(posedge rst_cfg_n) cfg_release_time = $realtime;
 
   task automatic assert_reset(input int which, input logic level);
     case (which)
@@ -572,6 +569,12 @@ module rtsa_tb;
         fail("axis_tvalid is not low during rst_core_n");
       end
 
+      if ($isunknown(axis_tvalid)) begin
+        fail("axis_tvalid is unknown");
+      end
+      if (axis_tvalid === 1'b1 && axis_tready && $isunknown({axis_tlast, axis_tdata})) begin
+        fail($sformatf("beat %h with tlast %b is unknown", axis_tdata, axis_tlast));
+      end
       if (axis_tvalid === 1'b1 && axis_tready) begin
         if (beats_outstanding == 0) begin
           fail($sformatf("beat %h without a readout command", axis_tdata));
@@ -598,7 +601,7 @@ module rtsa_tb;
     start = $realtime;
     while (beat_queue.size() == 0) begin
       if ($realtime - start > timeout_ns) begin
-        fail($sformatf("no beat position %0.0f ns (%0d outstanding)", timeout_ns, beats_outstanding));
+        fail($sformatf("no beat in %0.0f ns (%0d outstanding)", timeout_ns, beats_outstanding));
         beat = '0;
         return;
       end
@@ -843,12 +846,6 @@ module rtsa_tb;
   int expect_file = 0;
   int expect_line = 0;
 
-  // a sample reset of channel 0 injected into a case
-  int          sample_reset_at      = -1;
-  bit          sample_reset_done    = 1'b0;
-  logic [3:0]  compare_mask         = 4'hf;
-  logic [31:0] windows_after_reset  = 32'd0;
-
   task automatic run_streams(input int unsigned count);
     realtime start;
     for (int c = 0; c < 4; c++) begin
@@ -863,9 +860,6 @@ module rtsa_tb;
     end
     start = $realtime;
     while (stream_sent[0] < count || stream_sent[1] < count || stream_sent[2] < count || stream_sent[3] < count) begin
-      if (sample_reset_at >= 0 && !sample_reset_done && stream_sent[0] >= sample_reset_at) begin
-        inject_sample_reset();
-      end
       #100.0;
       if ($realtime - start > real'(count) * SMP_PERIOD_NS + 10000.0) begin
         fail("sample streams stalled");
@@ -902,21 +896,17 @@ module rtsa_tb;
         return;
       end
       take_beat(beat, 50000.0);
-      channel = 0;
-      ordinal = 0;
-      for (int c = 0; c < 4; c++) begin
-        if (mask[c]) begin
-          if (ordinal == i / BEATS_PER_CHANNEL) begin
-            channel = c;
+      if (beat[128] !== expected_last[0] || beat[127:0] !== expected_data) begin
+        channel = 0;
+        ordinal = 0;
+        for (int c = 0; c < 4; c++) begin
+          if (mask[c]) begin
+            if (ordinal == i / BEATS_PER_CHANNEL) begin
+              channel = c;
+            end
+            ordinal++;
           end
-          ordinal++;
         end
-      end
-      if (!compare_mask[channel]) begin
-        if (beat[128] !== expected_last[0]) begin
-          fail($sformatf("readout mask %h beat %0d: tlast %b, expected %b", mask, i, beat[128], expected_last[0]));
-        end
-      end else if (beat[128] !== expected_last[0] || beat[127:0] !== expected_data) begin
         position = i % BEATS_PER_CHANNEL;
         if (wrong < 4) begin
           fail($sformatf("readout mask %h beat %0d (channel %0d bank %0d row %0d half %0d, expect.hex line %0d): seen tlast %b data %h, expected tlast %b data %h",
@@ -930,22 +920,6 @@ module rtsa_tb;
       note($sformatf("%0d of %0d beats differ in the readout of mask %h", wrong, total, mask));
     end
   endtask
-
-  // the bits of a read that do not depend on channel 0
-  function automatic logic [31:0] channel_zero_free(input logic [15:0] address);
-    case (address[15:12])
-      4'h0: begin
-        case (address)
-          TOP_STATUS:     return 32'hffff_eeef;
-          TOP_SATURATION: return 32'hffff_fffe;
-          TOP_PERIOD:     return 32'd0;
-          default:        return 32'hffff_ffff;
-        endcase
-      end
-      4'h1:    return (address[11:10] == 2'd0) ? 32'd0 : 32'hffff_ffff;
-      default: return 32'd0;
-    endcase
-  endfunction
 
   task automatic check_transform_cycles(input bit report);
     logic [31:0] value;
@@ -1024,9 +998,6 @@ module rtsa_tb;
         end
         "R": begin
           cfg_read(first[15:0], value);
-          if (sample_reset_done) begin
-            third &= channel_zero_free(first[15:0]);
-          end
           if ((value & third) !== (second & third)) begin
             fail($sformatf("config.txt line %0d: read %h from %h, expected %h under mask %h", number, value,
                            first[15:0], second, third));
@@ -1164,7 +1135,6 @@ module rtsa_tb;
     logic [31:0] start;
     logic [31:0] counts [4];
     int unsigned sent_at_release;
-    int          which;
     int          outcome;
     logic [31:0] unused;
     realtime     write_ack;
@@ -1175,8 +1145,9 @@ module rtsa_tb;
 
     power_on_reset();
     wait_grid_ready("power-on");
+    load_twiddles();
 
-    // ---- each reset alone in mid-traffic
+    // each reset alone in mid-traffic
     start_traffic(4'hf);
     reflevel = 32'h0a0b_0c0d;
     cfg_write(TOP_REFLEVEL, reflevel);
@@ -1266,7 +1237,7 @@ module rtsa_tb;
       fail($sformatf("%s: timing valid is %b, expected only channel 2 from the SSB message after the reset", what,
                      value[7:4]));
     end
-    cfg_check(TOP_PERIOD + 16'd2, 32'd5000 - 32'd15408, 32'hffff_ffff, {what, ": PERIOD2 after the SSB message"});
+    cfg_check(TOP_PERIOD + 16'd2, 32'd5000 - slot_offset(1), 32'hffff_ffff, {what, ": PERIOD2 after the SSB message"});
     cfg_check(TOP_TDD0, 32'hffff_ffff, 32'hffff_ffff, {what, ": TDD0"});
     cfg_check(TOP_CTRL, 32'd0, 32'hffff_ffff, {what, ": CTRL"});
     for (int c = 0; c < 4; c++) begin
@@ -1276,7 +1247,7 @@ module rtsa_tb;
     stop_streams();
     core_cycles(100);
 
-    // ---- resets at minimum length in each cycle of a register transfer
+    // resets at minimum length in each cycle of a register transfer
     for (int kind = RESET_CORE; kind <= RESET_CFG; kind++) begin
       for (int step = 0; step < 24; step++) begin
         cfg_hold_limit = (step % 3 == 2) ? 10 : 0;
@@ -1285,7 +1256,7 @@ module rtsa_tb;
     end
     cfg_hold_limit = 0;
 
-    // ---- all resets together at minimum length from a random state
+    // all resets together at minimum length from a random state
     for (int round = 0; round < 3; round++) begin
       what = $sformatf("all resets, round %0d", round);
       channels = 4'(random_range(1, 15));
@@ -1333,7 +1304,7 @@ module rtsa_tb;
       expect_no_beats(500, what);
     end
 
-    // ---- scan shift, then back to function
+    // scan shift, then back to function
     what = "after scan shift";
     monitors_on = 1'b0;
     @(negedge scan_clk);
@@ -1389,6 +1360,7 @@ module rtsa_tb;
     what = "rst_core_n during a stalled readout";
     power_on_reset();
     wait_grid_ready("power-on");
+    load_twiddles();
     start_traffic(4'b0011);
     cfg_write(TOP_REFLEVEL, 32'h0000_1010);
 
@@ -1419,7 +1391,7 @@ module rtsa_tb;
       if (beat[128] !== 1'b0) begin
         fail($sformatf("%s: beat %0d has tlast", what, i));
       end
-      nonzero |= beat[127:0] != 128'd0;
+      nonzero |= beat[127:0] !== 128'd0;
       core_cycles(random_range(0, 6));
     end
     core_cycles(200);
@@ -1580,33 +1552,40 @@ module rtsa_tb;
   endtask
 
   // ===========================================================================
-  // Test: sample link reset of channel 0 inside a case
+  // Test: sample link reset of channel 0
   // ===========================================================================
-  task automatic inject_sample_reset();
+  task automatic test_sample_reset();
     logic [31:0] value;
-    logic [31:0] valid;
+    logic [31:0] start;
+    logic [31:0] windows [4];
     logic [31:0] counts [4];
     int unsigned sent_at_release;
     string       what;
 
     what = "rst_smp0_n mid-stream";
-    cfg_read(TOP_STATUS, valid);
+    power_on_reset();
+    wait_grid_ready("power-on");
+    start_traffic(4'hf);
+    for (int c = 0; c < 4; c++) begin
+      wait_windows(c, 1, what);
+    end
+    cfg_check(TOP_STATUS, 32'h0000_00f0, 32'h0000_00f0, {what, ": timing valid before"});
+    cfg_check(channel_register(0, CH_STATUS), 32'h2, 32'h2, {what, ": channel 0 placed before"});
     for (int c = 0; c < 4; c++) begin
       cfg_read(channel_register(c, CH_COUNT), counts[c]);
     end
 
+    // reset somewhere inside a window
+    #(real'(random_range(0, 4000)));
     pulse_reset(RESET_SMP0, SMP_RESET_MIN_NS + real'(random_range(0, 5)));
     sent_at_release = stream_sent[0];
-    sample_reset_done = 1'b1;
-    compare_mask = 4'b1110;
     check_sample_restart(0, sent_at_release, what);
-
     cfg_read(TOP_STATUS, value);
-    if (value[4] !== 1'b0 || value[8] !== 1'b0) begin
-      fail($sformatf("%s: channel 0 timing valid or lock still set (STATUS %h)", what, value));
+    if (value[7:4] !== 4'b1110) begin
+      fail($sformatf("%s: timing valid is %b, expected 1110", what, value[7:4]));
     end
-    if (value[7:5] !== valid[7:5]) begin
-      fail($sformatf("%s: timing valid of channels 1 to 3 went from %b to %b", what, valid[7:5], value[7:5]));
+    if (value[8] !== 1'b0) begin
+      fail($sformatf("%s: channel 0 lock still reported (STATUS %h)", what, value));
     end
     cfg_check(channel_register(0, CH_STATUS), 32'd0, 32'h3, {what, ": channel 0 placed and locked"});
     for (int c = 1; c < 4; c++) begin
@@ -1614,44 +1593,31 @@ module rtsa_tb;
       if (value <= counts[c]) begin
         fail($sformatf("%s: channel %0d COUNT went from %0d to %0d", what, c, counts[c], value));
       end
+      cfg_check(channel_register(c, CH_STATUS), 32'h2, 32'h2, $sformatf("%s: channel %0d still placed", what, c));
     end
-    cfg_read(channel_register(0, CH_WINDOWS), windows_after_reset);
-  endtask
 
-  task automatic test_sample_reset();
-    logic [31:0] start;
-    string       what;
-
-    what = "rst_smp0_n mid-stream";
-    if (case_name.len() == 0) begin
-      fail("test sample_reset needs +case=NAME");
-      return;
+    // A window opened by mistake would close within two symbols, so channel 0
+    // is watched that long while the others go on.
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(channel_register(c, CH_WINDOWS), windows[c]);
     end
-    sample_reset_at = 5000 + random_range(0, 1200);
-    tready_mode = 2;
-    power_on_reset();
-    wait_grid_ready("power-on");
-    run_case(case_name);
-    if (!sample_reset_done) begin
-      fail($sformatf("the case ended before channel 0 sent %0d samples", sample_reset_at));
-      return;
+    core_cycles(20000);
+    cfg_check(channel_register(0, CH_WINDOWS), windows[0], 32'hffff_ffff, {what, ": channel 0 windows without timing"});
+    for (int c = 1; c < 4; c++) begin
+      cfg_read(channel_register(c, CH_WINDOWS), value);
+      if (value < windows[c] + 2) begin
+        fail($sformatf("%s: channel %0d closed %0d windows after the reset of channel 0", what, c, value - windows[c]));
+      end
     end
-    check_transform_cycles(1'b0);
+    check_sample_restart(0, sent_at_release, {what, ", later"});
 
-    // channel 0 opens no window until a new SSB message
-    cfg_check(channel_register(0, CH_WINDOWS), windows_after_reset, 32'hffff_ffff,
-              {what, ": channel 0 windows closed without timing"});
-    start_noise(4'b0001);
-    core_cycles(12000);
-    cfg_check(channel_register(0, CH_WINDOWS), windows_after_reset, 32'hffff_ffff,
-              {what, ": channel 0 windows closed without timing"});
-
-    // a new SSB message brings it back
+    // a new SSB message brings channel 0 back
     send_timing(0, start);
     cfg_check(TOP_PERIOD, start, 32'hffff_ffff, {what, ": PERIOD0 after a new SSB message"});
-    cfg_check(TOP_STATUS, 32'h0000_0010, 32'h0000_0010, {what, ": channel 0 timing valid after a new SSB message"});
+    cfg_check(TOP_STATUS, 32'h0000_00f0, 32'h0000_00f0, {what, ": timing valid after a new SSB message"});
     cfg_check(channel_register(0, CH_STATUS), 32'h2, 32'h2, {what, ": channel 0 placed again"});
-    wait_windows(0, windows_after_reset + 1, {what, ": channel 0 after a new SSB message"});
+    wait_windows(0, windows[0] + 1, {what, ": channel 0 after a new SSB message"});
+    check_transform_cycles(1'b0);
   endtask
 
   // ===========================================================================
