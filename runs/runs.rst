@@ -1,0 +1,23 @@
+.. ============================================================================
+.. runs.rst : table of the runs that decided something
+.. ============================================================================
+
+===========================
+Crosswind-RTSA run table
+===========================
+
+Each row is a run whose record in this folder gives the cause and the fix.
+Slacks are at SS (0.63 V, 100 C) with 5% OCV on clk_core unless stated, and
+hold is the worst over the slow and fast corners. A dash marks a figure the run did not produce.
+
+=====  ===============  ==============  ========  ========  =========  =========  =====  ===============
+run    level            stage reached   WNS ps    TNS ps    hold ps    overflow   DRC    std cell um2
+=====  ===============  ==============  ========  ========  =========  =========  =====  ===============
+r01    both             synthesis       0 / +3    -         -          -          -      3,557 / 3,669
+r02    rtsa_channel     placement       +29.9     0         +3.5       -          -      4,125.7
+r03    rtsa_top         placement       +42.4     0         +10.4      615        -      4,323.5
+=====  ===============  ==============  ========  ========  =========  =========  =====  ===============
+
+r01 gives synthesis's own estimate of the slack (partition / top) and the
+cell area at HYPOTHESES = 4. The hold figures of r02 and r03 are before any
+clock tree, with ideal clocks.
