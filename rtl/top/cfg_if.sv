@@ -106,7 +106,10 @@ module cfg_if (
   logic        request_seen;
   logic        await_low;
 
-  assign link_reset = core_reset | cfg_reset_core;
+  // reset stage of the clk_core side
+  always_ff @(posedge clk_core) begin
+    link_reset <= core_reset | cfg_reset_core;
+  end
 
   sync_bit u_sync_req (
     .clk   (clk_core),

@@ -3,7 +3,7 @@
 // =============================================================================
 module gate (
   input  logic             clk,
-  input  logic             reset,
+  input  logic             core_reset,
   input  logic             run,
   input  logic [55:0]      tdd,
   input  logic [3:0]       timing_valid,
@@ -26,17 +26,40 @@ module gate (
 
   typedef enum logic [3:0] {
     STEP_IDLE,
-    STEP_MARK,
-    STEP_DIFFERENCE,
+    STEP_MARK_LOW,
+    STEP_MARK_HIGH,
+    STEP_LOAD,
+    STEP_DIFFERENCE_LOW,
+    STEP_DIFFERENCE_HIGH,
     STEP_BIAS,
     STEP_DIVIDE,
     STEP_OFFSET,
+    STEP_OFFSET_LOW,
+    STEP_OFFSET_HIGH,
     STEP_SYMBOL,
     STEP_NUMBER,
     STEP_REPLY
   } step_state_t;
 
+  // one restoring step of the period division
+  function automatic logic [15:0] period_step(input logic [15:0] partial, input logic next_bit);
+    logic [16:0] shifted;
+    shifted = {partial, next_bit};
+    if (shifted >= PERIOD_LENGTH) begin
+      period_step = 16'(shifted - PERIOD_LENGTH);
+    end else begin
+      period_step = shifted[15:0];
+    end
+  endfunction
+
   for (genvar c = 0; c < 4; c++) begin : g_channel
+
+    // reset stage of the channel
+    logic reset;
+
+    always_ff @(posedge clk) begin
+      reset <= core_reset;
+    end
 
     // -------------------------------------------------------------------------
     // Period step and symbol number
@@ -44,46 +67,49 @@ module gate (
 
     // The period start is stepped by the whole quotient of (m - PERIOD) over
     // 61440 at once, as a restoring division of the difference biased by
-    // 61440 * 2^16. The result equals single steps of 61440 and takes 17
-    // cycles for any distance. The window start register is turned into m in
-    // place, and the division registers are reused for the symbol number.
+    // 61440 * 2^16. This equals single steps of 61440 for any distance. The
+    // division runs two steps a cycle over 18 bits, one more than needed,
+    // because its first step can never subtract.
+    //
+    // Every 32-bit subtraction takes two cycles, low half first, with the
+    // borrow kept in a flop. The subtrahend is loaded one state ahead, so no
+    // state decode sits in front of the subtractor.
 
     step_state_t state;
     logic        report_valid;
     logic [31:0] mark;
+    logic [31:0] subtrahend;
+    logic [15:0] difference_low;
+    logic        borrow;
     logic [15:0] remainder;
-    logic [16:0] dividend;
-    logic [4:0]  count;
+    logic [17:0] dividend;
+    logic [3:0]  count;
     logic        long_offset;
     logic [5:0]  number;
     logic        restart;
 
-    logic [31:0] operand;
+    logic [16:0] low_result;
+    logic [15:0] high_result;
     logic [31:0] difference;
-    logic [16:0] remainder_shifted;
-    logic        remainder_fits;
+    logic [15:0] divide_first;
+    logic [15:0] divide_second;
     logic [11:0] symbol_shifted;
     logic        symbol_fits;
     logic [15:0] first_offset;
 
-    // one subtractor serves the mark, the difference and the new period
-    always_comb begin
-      case (state)
-        STEP_MARK:   operand = MARK_STEP;
-        STEP_OFFSET: operand = {16'h0000, remainder};
-        default:     operand = period[c];
-      endcase
-    end
+    assign low_result  = {1'b0, mark[15:0]} - {1'b0, subtrahend[15:0]};
+    assign high_result = mark[31:16] - subtrahend[31:16] - {15'd0, borrow};
+    assign difference  = {high_result, difference_low};
 
-    assign difference        = mark - operand;
-    assign remainder_shifted = {remainder, dividend[16]};
-    assign remainder_fits    = remainder_shifted >= PERIOD_LENGTH;
-    assign symbol_shifted    = {remainder[10:0], dividend[5]};
-    assign symbol_fits       = symbol_shifted >= SYMBOL_LENGTH;
-    assign first_offset      = remainder - FIRST_LENGTH;
+    assign divide_first   = period_step(remainder, dividend[17]);
+    assign divide_second  = period_step(divide_first, dividend[16]);
+    assign symbol_shifted = {remainder[10:0], dividend[5]};
+    assign symbol_fits    = symbol_shifted >= SYMBOL_LENGTH;
+    assign first_offset   = remainder - FIRST_LENGTH;
 
-    assign restart = period_load[c] && state != STEP_IDLE && state != STEP_MARK
-                     && state != STEP_REPLY;
+    // a new period restarts a decision that has begun to read the old one
+    assign restart = period_load[c] && state != STEP_IDLE && state != STEP_MARK_LOW
+                     && state != STEP_MARK_HIGH && state != STEP_REPLY;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -95,14 +121,17 @@ module gate (
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        state       <= STEP_IDLE;
-        period[c]   <= '0;
-        mark        <= '0;
-        remainder   <= '0;
-        dividend    <= '0;
-        count       <= '0;
-        long_offset <= 1'b0;
-        number      <= '0;
+        state          <= STEP_IDLE;
+        period[c]      <= '0;
+        mark           <= '0;
+        subtrahend     <= '0;
+        difference_low <= '0;
+        borrow         <= 1'b0;
+        remainder      <= '0;
+        dividend       <= '0;
+        count          <= '0;
+        long_offset    <= 1'b0;
+        number         <= '0;
       end else begin
         if (period_load[c]) begin
           period[c] <= period_start;
@@ -112,58 +141,83 @@ module gate (
           mark <= sym_start[c];
         end
 
+        difference_low <= low_result[15:0];
+        borrow         <= low_result[16];
+
         if (restart) begin
-          state <= STEP_DIFFERENCE;
+          state <= STEP_LOAD;
         end else begin
           case (state)
             STEP_IDLE: begin
+              subtrahend <= MARK_STEP;
               if (report_valid) begin
-                state <= timing_valid[c] ? STEP_MARK : STEP_REPLY;
+                state <= timing_valid[c] ? STEP_MARK_LOW : STEP_REPLY;
               end
             end
 
-            STEP_MARK: begin
-              mark  <= difference;
-              state <= STEP_DIFFERENCE;
+            STEP_MARK_LOW: begin
+              state <= STEP_MARK_HIGH;
             end
 
-            STEP_DIFFERENCE: begin
-              remainder <= {difference[31], difference[31:17]};
-              dividend  <= difference[16:0];
+            STEP_MARK_HIGH: begin
+              mark  <= difference;
+              state <= STEP_LOAD;
+            end
+
+            STEP_LOAD: begin
+              subtrahend <= period[c];
+              state      <= STEP_DIFFERENCE_LOW;
+            end
+
+            STEP_DIFFERENCE_LOW: begin
+              state <= STEP_DIFFERENCE_HIGH;
+            end
+
+            STEP_DIFFERENCE_HIGH: begin
+              remainder <= {1'b0, difference[31], difference[31:18]};
+              dividend  <= difference[17:0];
               state     <= STEP_BIAS;
             end
 
             STEP_BIAS: begin
-              remainder[15:11] <= remainder[15:11] + PERIOD_BIAS;
-              count            <= 5'd16;
+              remainder[14:10] <= remainder[14:10] + PERIOD_BIAS;
+              count            <= 4'd8;
               state            <= STEP_DIVIDE;
             end
 
             STEP_DIVIDE: begin
-              remainder <= remainder_fits ? 16'(remainder_shifted - PERIOD_LENGTH)
-                                          : remainder_shifted[15:0];
-              dividend  <= {dividend[15:0], 1'b0};
-              count     <= count - 5'd1;
-              if (count == 5'd0) begin
+              remainder <= divide_second;
+              dividend  <= {dividend[15:0], 2'b00};
+              count     <= count - 4'd1;
+              if (count == 4'd0) begin
                 state <= STEP_OFFSET;
               end
             end
 
             STEP_OFFSET: begin
-              period[c]     <= difference;
+              subtrahend    <= {16'h0000, remainder};
               long_offset   <= remainder >= FIRST_LENGTH;
               remainder     <= {6'd0, first_offset[15:6]};
               dividend[5:0] <= first_offset[5:0];
-              count         <= 5'd5;
-              state         <= STEP_SYMBOL;
+              count         <= 4'd5;
+              state         <= STEP_OFFSET_LOW;
+            end
+
+            STEP_OFFSET_LOW: begin
+              state <= STEP_OFFSET_HIGH;
+            end
+
+            STEP_OFFSET_HIGH: begin
+              period[c] <= difference;
+              state     <= STEP_SYMBOL;
             end
 
             STEP_SYMBOL: begin
               remainder[10:0] <= symbol_fits ? 11'(symbol_shifted - SYMBOL_LENGTH)
                                              : symbol_shifted[10:0];
               dividend[5:0]   <= {dividend[4:0], symbol_fits};
-              count           <= count - 5'd1;
-              if (count == 5'd0) begin
+              count           <= count - 4'd1;
+              if (count == 4'd0) begin
                 state <= STEP_NUMBER;
               end
             end

@@ -3,7 +3,7 @@
 // =============================================================================
 module grid (
   input  logic         clk,
-  input  logic         reset,
+  input  logic         core_reset,
   input  logic         scan_en,
 
   // RB powers from the partition
@@ -42,6 +42,19 @@ module grid (
 );
 
   localparam logic [21:0] SUM_FULL = 22'h3F_FFFF;
+
+  // ---------------------------------------------------------------------------
+  // Reset stage
+  // ---------------------------------------------------------------------------
+
+  // One copy drives the control and one each half of the lane registers.
+  logic       reset;
+  logic [1:0] lane_reset;
+
+  always_ff @(posedge clk) begin
+    reset      <= core_reset;
+    lane_reset <= {2{core_reset}};
+  end
 
   // ---------------------------------------------------------------------------
   // RB powers at the edge
@@ -339,7 +352,7 @@ module grid (
   // not written needs no hold path. Reset opens every gate.
   logic [31:0] incoming;
 
-  assign incoming = reset ? 32'd0 : {second_value, second_code};
+  assign incoming = lane_reset[0] ? 32'd0 : {second_value, second_code};
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic        write0;
@@ -354,20 +367,20 @@ module grid (
 
     clock_gate u_gate_lane0 (
       .clk       (clk),
-      .enable    (write0 | shift_slot | reset),
+      .enable    (write0 | shift_slot | lane_reset[lane / 4]),
       .scan_en   (scan_en),
       .gated_clk (clk_lane0)
     );
 
     clock_gate u_gate_lane1 (
       .clk       (clk),
-      .enable    (write1 | reset),
+      .enable    (write1 | lane_reset[lane / 4]),
       .scan_en   (scan_en),
       .gated_clk (clk_lane1)
     );
 
     always_ff @(posedge clk_lane0) begin
-      lane0 <= write0 || reset ? incoming : lane1;
+      lane0 <= write0 || lane_reset[lane / 4] ? incoming : lane1;
     end
 
     always_ff @(posedge clk_lane1) begin
@@ -387,8 +400,6 @@ module grid (
   logic [7:0] clear_row;
   logic       update_read;
   logic       readout_read;
-  logic       data_bank;
-  logic       read_valid;
 
   assign update_read  = engine_state == ENGINE_IDLE && slot0_valid;
   assign readout_read = engine_state == ENGINE_IDLE && !slot0_valid && read_request;
@@ -401,15 +412,8 @@ module grid (
       init_done      <= 1'b0;
       clear_bank     <= 1'b0;
       clear_row      <= '0;
-      read_valid     <= 1'b0;
-      data_bank      <= 1'b0;
     end else begin
-      read_valid <= readout_read;
-      if (update_read) begin
-        data_bank <= slot0_bank;
-      end
       if (readout_read) begin
-        data_bank  <= read_bank;
         clear_bank <= read_bank;
         clear_row  <= read_row;
       end
@@ -491,34 +495,63 @@ module grid (
   // Update cycle
   // ---------------------------------------------------------------------------
 
-  logic [255:0] row_data;
-  logic [255:0] merged;
-  logic [7:0]   clipped;
+  // The bank select, the write of an update and the readout capture each
+  // have one flop per lane, 32 loads apiece, set in the read cycle. The lane
+  // mask is applied to the addend from slot 0, which holds still in the write
+  // cycle. A lane that takes no power adds 0 and keeps its code, so the read
+  // data meets only the add, the compare and the zeroing of init and clear.
 
-  assign row_data = data_bank ? bank1_rd : bank0_rd;
+  logic [7:0]       select_bank;
+  logic [7:0]       write_update;
+  logic [7:0]       read_bank0;
+  logic [7:0]       read_bank1;
+  logic [7:0][21:0] addend;
+  logic [7:0][9:0]  addend_code;
+  logic [255:0]     merged;
+  logic [7:0]       clipped;
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [22:0] total;
-      logic [21:0] old_sum;
-      logic [9:0]  old_code;
-      logic [21:0] new_sum;
-      logic [9:0]  new_code;
-
-      old_sum  = row_data[32 * lane + 10 +: 22];
-      old_code = row_data[32 * lane +: 10];
-      total    = {1'b0, old_sum} + {1'b0, slot0_value[lane]};
-      new_sum  = total[22] ? SUM_FULL : total[21:0];
-      new_code = slot0_code[lane] > old_code ? slot0_code[lane] : old_code;
-
-      merged[32 * lane +: 32] = slot0_mask[lane] ? {new_sum, new_code}
-                                                 : row_data[32 * lane +: 32];
-      clipped[lane]           = slot0_mask[lane] && total[22];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_bank  <= '0;
+      write_update <= '0;
+      read_bank0   <= '0;
+      read_bank1   <= '0;
+    end else begin
+      if (update_read) begin
+        select_bank <= {8{slot0_bank}};
+      end
+      write_update <= {8{update_read}};
+      read_bank0   <= {8{readout_read && !read_bank}};
+      read_bank1   <= {8{readout_read && read_bank}};
     end
   end
 
-  assign bank0_wd = release_slot ? merged : '0;
-  assign bank1_wd = release_slot ? merged : '0;
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      addend[lane]      = slot0_mask[lane] ? slot0_value[lane] : 22'd0;
+      addend_code[lane] = slot0_mask[lane] ? slot0_code[lane] : 10'd0;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [31:0] old_entry;
+      logic [22:0] total;
+      logic [21:0] new_sum;
+      logic [9:0]  new_code;
+
+      old_entry = select_bank[lane] ? bank1_rd[32 * lane +: 32] : bank0_rd[32 * lane +: 32];
+      total     = {1'b0, old_entry[31:10]} + {1'b0, addend[lane]};
+      new_sum   = total[22] ? SUM_FULL : total[21:0];
+      new_code  = addend_code[lane] > old_entry[9:0] ? addend_code[lane] : old_entry[9:0];
+
+      merged[32 * lane +: 32] = write_update[lane] ? {new_sum, new_code} : 32'd0;
+      clipped[lane]           = write_update[lane] && total[22];
+    end
+  end
+
+  assign bank0_wd = merged;
+  assign bank1_wd = merged;
 
   // ---------------------------------------------------------------------------
   // Saturation and readout data
@@ -529,10 +562,15 @@ module grid (
       saturation <= 1'b0;
     end else begin
       saturation <= (saturation && !saturation_clear) || second_saturated
-                    || (release_slot && clipped != 8'h00);
+                    || clipped != 8'h00;
     end
   end
 
-  assign read_data = row_data & {256{read_valid}};
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      read_data[32 * lane +: 32] = (bank0_rd[32 * lane +: 32] & {32{read_bank0[lane]}})
+                                 | (bank1_rd[32 * lane +: 32] & {32{read_bank1[lane]}});
+    end
+  end
 
 endmodule

@@ -4,7 +4,7 @@
 module readout (
   input  logic              clk_core,
   input  logic              clk_fab,
-  input  logic              reset,
+  input  logic              core_reset,
   input  logic              scan_en,
 
   // command
@@ -30,6 +30,19 @@ module readout (
 );
 
   localparam logic [7:0] LAST_ROW = 8'd251;
+
+  // ---------------------------------------------------------------------------
+  // Reset stage
+  // ---------------------------------------------------------------------------
+
+  // One copy for the engine and the stream, and one for each buffer row.
+  logic       reset;
+  logic [3:0] row_reset;
+
+  always_ff @(posedge clk_core) begin
+    reset     <= core_reset;
+    row_reset <= {4{core_reset}};
+  end
 
   // ---------------------------------------------------------------------------
   // Row sequence
@@ -148,27 +161,32 @@ module readout (
   logic [3:0][255:0] buffer_data;
   logic [3:0]        buffer_last;
   logic [3:0]        buffer_write;
+  logic [2:0]        next_pointer;
 
-  assign row_data = read_data[0] | read_data[1] | read_data[2] | read_data[3];
+  assign row_data     = read_data[0] | read_data[1] | read_data[2] | read_data[3];
+  assign next_pointer = awaiting ? write_pointer + 3'd1 : write_pointer;
 
+  // the row write enables are decoded a cycle early and held in flops
   always_ff @(posedge clk_core) begin
     if (reset) begin
       write_pointer <= '0;
       buffer_last   <= '0;
-    end else if (awaiting) begin
-      write_pointer                   <= write_pointer + 3'd1;
-      buffer_last[write_pointer[1:0]] <= awaiting_last;
+      buffer_write  <= '0;
+    end else begin
+      write_pointer <= next_pointer;
+      buffer_write  <= granted ? 4'b0001 << next_pointer[1:0] : 4'b0000;
+      if (awaiting) begin
+        buffer_last[write_pointer[1:0]] <= awaiting_last;
+      end
     end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_buffer
     logic clk_row;
 
-    assign buffer_write[i] = awaiting && write_pointer[1:0] == 2'(i);
-
     clock_gate u_gate_row (
       .clk       (clk_core),
-      .enable    (buffer_write[i] | reset),
+      .enable    (buffer_write[i] | row_reset[i]),
       .scan_en   (scan_en),
       .gated_clk (clk_row)
     );
@@ -176,7 +194,7 @@ module readout (
     logic [255:0] stored;
 
     always_ff @(posedge clk_row) begin
-      if (reset) begin
+      if (row_reset[i]) begin
         stored <= '0;
       end else begin
         stored <= row_data;

@@ -147,7 +147,7 @@ module rtsa_top (
 
   top_regs u_regs (
     .clk              (clk_core_root),
-    .reset            (core_reset),
+    .core_reset       (core_reset),
     .bus_valid        (bus_valid),
     .bus_we           (bus_we),
     .bus_addr         (bus_addr),
@@ -195,7 +195,7 @@ module rtsa_top (
 
   ssb u_ssb (
     .clk          (clk_core_root),
-    .reset        (core_reset),
+    .core_reset   (core_reset),
     .ssb_data     (ssb_data),
     .ssb_valid    (ssb_valid),
     .ssb_ready    (ssb_ready),
@@ -209,7 +209,7 @@ module rtsa_top (
 
   gate u_gate (
     .clk          (clk_core_root),
-    .reset        (core_reset),
+    .core_reset   (core_reset),
     .run          (run),
     .tdd          (tdd),
     .timing_valid (timing_valid),
@@ -392,7 +392,7 @@ module rtsa_top (
 
   grid u_grid0 (
     .clk              (clk_core_root),
-    .reset            (core_reset),
+    .core_reset       (core_reset),
     .scan_en          (scan_en),
     .rbp_valid        (rbp_valid[0]),
     .rbp_rb           (rbp_rb[0]),
@@ -424,7 +424,7 @@ module rtsa_top (
 
   grid u_grid1 (
     .clk              (clk_core_root),
-    .reset            (core_reset),
+    .core_reset       (core_reset),
     .scan_en          (scan_en),
     .rbp_valid        (rbp_valid[1]),
     .rbp_rb           (rbp_rb[1]),
@@ -456,7 +456,7 @@ module rtsa_top (
 
   grid u_grid2 (
     .clk              (clk_core_root),
-    .reset            (core_reset),
+    .core_reset       (core_reset),
     .scan_en          (scan_en),
     .rbp_valid        (rbp_valid[2]),
     .rbp_rb           (rbp_rb[2]),
@@ -488,7 +488,7 @@ module rtsa_top (
 
   grid u_grid3 (
     .clk              (clk_core_root),
-    .reset            (core_reset),
+    .core_reset       (core_reset),
     .scan_en          (scan_en),
     .rbp_valid        (rbp_valid[3]),
     .rbp_rb           (rbp_rb[3]),
@@ -597,7 +597,7 @@ module rtsa_top (
   readout u_readout (
     .clk_core     (clk_core_root),
     .clk_fab      (clk_fab),
-    .reset        (core_reset),
+    .core_reset   (core_reset),
     .scan_en      (scan_en),
     .start        (readout_start),
     .mask         (readout_mask),

@@ -3,7 +3,7 @@
 // =============================================================================
 module ssb (
   input  logic        clk,
-  input  logic        reset,
+  input  logic        core_reset,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] ssb_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -16,6 +16,16 @@ module ssb (
   output logic [3:0]  start_valid,
   output logic [31:0] start_count
 );
+
+  // ---------------------------------------------------------------------------
+  // Reset stage
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= core_reset;
+  end
 
   // ---------------------------------------------------------------------------
   // Port

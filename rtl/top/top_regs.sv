@@ -3,7 +3,7 @@
 // =============================================================================
 module top_regs (
   input  logic             clk,
-  input  logic             reset,
+  input  logic             core_reset,
 
   // access from the cfg port
   input  logic             bus_valid,
@@ -56,6 +56,16 @@ module top_regs (
   localparam logic [7:0] ADDR_PERIOD1    = 8'h09;
   localparam logic [7:0] ADDR_PERIOD2    = 8'h0A;
   localparam logic [7:0] ADDR_PERIOD3    = 8'h0B;
+
+  // ---------------------------------------------------------------------------
+  // Reset stage
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= core_reset;
+  end
 
   // ---------------------------------------------------------------------------
   // Address decode
