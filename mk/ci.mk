@@ -22,10 +22,11 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 ci:
 	signoff run signoff/rtsa_channel.toml --only lock,design,bench -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_channel
-	signoff run signoff/rtsa_top.toml --only lock,design,bench -j $(CI_CORES) \
+	signoff run signoff/rtsa_top.toml --only lock,design,bench,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_top
 	$(MAKE) --no-print-directory place-channel
 	$(MAKE) --no-print-directory equiv-channel
+	$(MAKE) --no-print-directory equiv-channel-bad
 	signoff run signoff/rtsa_channel.toml --early $(CHANNEL_PLACED_DEF) -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_channel.early
 	$(MAKE) --no-print-directory synth-top

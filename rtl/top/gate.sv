@@ -261,7 +261,8 @@ module gate (
         slot_value   = 2'd0;
         symbol_value = number[3:0];
       end
-      enable_value = run && tdd[number];
+      // number never passes 55; the guard keeps the index inside the pattern
+      enable_value = run && (number < 6'd56) && tdd[number];
     end
 
     always_ff @(posedge clk) begin
