@@ -401,7 +401,7 @@ def case_fullscale(trace):
     length = 14000
     signals = [Signal(level=23197, modulation="tone", tone_bin=100, seed=401),
                Signal(level=32767, modulation="tone", tone_bin=-250, seed=402),
-               Signal(level=9000, modulation="qpsk", noise=0, seed=403),
+               Signal(level=300000, modulation="qpsk", delay=1, noise=0, seed=403),
                Signal(level=32000, modulation="cw", tone_bin=37.3, seed=404)]
     samples = [build_stream(signal, length) for signal in signals]
     setup_commands = setup(0) + [ssb(c, 0, 0) for c in range(4)]
@@ -414,7 +414,9 @@ otherwise the first butterflies wrap and spread power into every RB.
 
   channel 0   one subcarrier (bin +100) per symbol, peak 23197 per component (-3 dBFS)
   channel 1   one subcarrier (bin -250) per symbol, peak 32767 (0 dBFS)
-  channel 2   QPSK carrier at 9000 rms, clipped at full scale
+  channel 2   QPSK carrier driven far past full scale, so every sample is clipped to
+              +-32767 or -32768 in both components (one sample late); its lag energies
+              reach 2^30 in every lane, the top of the lane sums' range
   channel 3   continuous tone at bin 37.3, peak 32000, with no symbol structure; every lane
               correlates equally well, so rounding decides the peak lane and the
               windows move from the nominal grid
