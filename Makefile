@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/top_flow.mk
 include tools/equiv.mk
 include mk/ci.mk
+include mk/checks.mk
 
 # ------------------------------------------------------------------------------
 # Implementation

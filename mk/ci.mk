@@ -20,7 +20,7 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # Steps run in order and the first failure stops the run.
 .PHONY: ci
 ci:
-	signoff run signoff/rtsa_channel.toml --only lock,design,bench -j $(CI_CORES) \
+	signoff run signoff/rtsa_channel.toml --only lock,design,bench,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_channel
 	signoff run signoff/rtsa_top.toml --only lock,design,bench,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_top
