@@ -506,7 +506,12 @@ scan_clk       port, north edge                                            10.00
 A divider flop on clk_core toggles in every cycle and enables a clock_gate on
 clk_core, whose output is clk_fab. clk_fab therefore carries one clk_core high
 phase in every two cycles (0.5 ns high, 1.5 ns low), and axis_aclk is the same
-waveform driven onto the port.
+waveform driven onto the port. The divider is set to a known phase in the
+first cycle of each core reset and then runs on. Its phase before the first
+reset is arbitrary, which no function depends on, because clk_fab is
+synchronous to clk_core at either phase. Note that a four-state simulation
+whose reset is asserted from time zero therefore shows axis_aclk unknown, so
+the project's reset check asserts the resets after the clocks have run.
 
 There are two modes. In func, test_mode and scan_en are 0 by case analysis. In
 shift both are 1 and only scan_clk is defined. A clock_mux with

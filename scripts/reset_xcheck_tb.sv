@@ -11,6 +11,7 @@ module reset_xcheck_tb;
   localparam real CORE_RESET   = 60.0;
   localparam real CFG_RESET    = 60.0;
   localparam real SMP_RESET    = 25.0;
+  localparam real POWER_UP     = 20.0;
   localparam real WATCH_LENGTH = 2000.0;
 
   // ---------------------------------------------------------------------------
@@ -19,9 +20,9 @@ module reset_xcheck_tb;
   logic       clk_core   = 1'b0;
   logic       clk_cfg    = 1'b0;
   logic [3:0] clk_smp    = 4'b0;
-  logic       rst_core_n = 1'b0;
-  logic       rst_cfg_n  = 1'b0;
-  logic [3:0] rst_smp_n  = 4'b0;
+  logic       rst_core_n = 1'b1;
+  logic       rst_cfg_n  = 1'b1;
+  logic [3:0] rst_smp_n  = 4'hf;
 
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
   always #(CFG_PERIOD / 2) clk_cfg = ~clk_cfg;
@@ -35,7 +36,15 @@ module reset_xcheck_tb;
     end
   end
 
+  // The resets are asserted once the clocks have run for a while, as at
+  // power-up. The clk_fab divider is cleared by the start of rst_core_n, so a
+  // reset already asserted at time zero would leave its phase unknown here,
+  // although any phase serves in silicon.
   initial begin
+    #(POWER_UP);
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    rst_smp_n  = 4'h0;
     fork
       #(CORE_RESET) rst_core_n = 1'b1;
       #(CFG_RESET) rst_cfg_n = 1'b1;
@@ -109,7 +118,7 @@ module reset_xcheck_tb;
   logic watching = 1'b0;
 
   initial begin
-    #(CORE_RESET > CFG_RESET ? CORE_RESET : CFG_RESET);
+    #(POWER_UP + (CORE_RESET > CFG_RESET ? CORE_RESET : CFG_RESET));
     watching = 1'b1;
     #(WATCH_LENGTH);
     $display("FIGURE xcheck_samples %0d", samples);
