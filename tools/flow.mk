@@ -74,10 +74,74 @@ CHANNEL_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/asap7/rtsa_channel/base
 CHANNEL_REPORTS = $(CHANNEL_WORK)/reports/asap7/rtsa_channel/base
+CHANNEL_LOGS    = $(CHANNEL_WORK)/logs/asap7/rtsa_channel/base
+CHANNEL_SCRIPTS = $(addprefix flow/scripts/,channel_pins.tcl channel_macros.tcl channel_pdn.tcl \
+  channel_fastroute.tcl channel_cts.tcl scan_swap.tcl scan_stitch.tcl post_cts.tcl report_placed.tcl)
 
 .PHONY: place-channel
 place-channel: synth-channel
 	$(call if_changed,$(BUILD)/stamps/place-channel.sha,\
-	  $(CHANNEL_NETLIST) $(CHANNEL_CONFIG) $(CHANNEL_SDC) $(wildcard flow/scripts/*.tcl),\
+	  $(CHANNEL_NETLIST) $(CHANNEL_CONFIG) $(CHANNEL_SDC) $(CHANNEL_SCRIPTS),\
 	  rm -rf $(CHANNEL_WORK) && $(CHANNEL_FLOW) place && \
 	  echo "rtsa_channel placed: $(CHANNEL_RESULTS)/3_place.odb")
+
+# Later stages start from the stamped placement. The -o names keep the flow
+# from making the netlist again, since synth-channel owns it.
+CHANNEL_STAGES = $(CHANNEL_FLOW) \
+  -o $(abspath $(CHANNEL_RESULTS))/1_2_yosys.v -o $(abspath $(CHANNEL_RESULTS))/1_2_yosys.sdc
+
+.PHONY: route-channel gds-channel
+route-channel: place-channel
+	$(call if_changed,$(BUILD)/stamps/route-channel.sha,\
+	  $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_CONFIG) $(CHANNEL_SDC) $(CHANNEL_SCRIPTS),\
+	  rm -f $(CHANNEL_RESULTS)/[456]_* && $(CHANNEL_STAGES) route && \
+	  echo "rtsa_channel routed: $(CHANNEL_RESULTS)/5_route.odb")
+
+gds-channel: route-channel
+	$(call if_changed,$(BUILD)/stamps/gds-channel.sha,\
+	  $(CHANNEL_RESULTS)/5_route.odb,\
+	  rm -f $(CHANNEL_RESULTS)/6_* && $(CHANNEL_STAGES) finish && \
+	  echo "rtsa_channel final: $(CHANNEL_RESULTS)/6_final.def $(CHANNEL_RESULTS)/6_final.gds")
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# One layout session for each corner, since several corners loaded together
+# give every view the slow clock-to-output.
+CHANNEL_VIEWS   := $(BUILD)/rtsa_channel/views
+CHANNEL_CORNERS := SS TT FF
+
+.PHONY: views-channel
+views-channel: gds-channel
+	$(call if_changed,$(BUILD)/stamps/views-channel.sha,\
+	  $(CHANNEL_RESULTS)/6_final.def $(CHANNEL_SDC) flow/scripts/channel_views.tcl,\
+	  rm -rf $(CHANNEL_VIEWS) && mkdir -p $(CHANNEL_VIEWS) && \
+	  for corner in $(CHANNEL_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(CHANNEL_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    CHANNEL_DEF=$(CHANNEL_RESULTS)/6_final.def CHANNEL_SDC=$(CHANNEL_SDC) \
+	    $(LAYOUT) -threads $(THREADS) -exit flow/scripts/channel_views.tcl \
+	      > $(CHANNEL_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	  done && \
+	  cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/rtsa_channel.gds && \
+	  echo "rtsa_channel views: $(CHANNEL_VIEWS)")
+
+# Scan shift at the fast corner, on the routed partition and its SPEF.
+CHANNEL_SHIFT_SDC := constraints/rtsa_channel.shift.sdc
+
+.PHONY: shift-check-channel
+shift-check-channel: views-channel
+	VIEW_CORNER=FF FLOW_HOME=$(FLOW_HOME) SHIFT_SDC=$(CHANNEL_SHIFT_SDC) \
+	CHANNEL_DEF=$(CHANNEL_RESULTS)/6_final.def CHANNEL_SPEF=$(CHANNEL_VIEWS)/rtsa_channel_FF.spef \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/scripts/channel_shift_check.tcl \
+	  > $(CHANNEL_VIEWS)/shift_check_FF.log 2>&1
+	grep -A2 "^shift check" $(CHANNEL_VIEWS)/shift_check_FF.log
+
+# Picture of the routed partition; the layout tool draws none.
+CHANNEL_PICTURE := $(BUILD)/rtsa_channel/routed.png
+
+.PHONY: picture-channel
+picture-channel: gds-channel
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	CHANNEL_DEF=$(CHANNEL_RESULTS)/6_final.def PICTURE=$(CHANNEL_PICTURE) \
+	  openroad -exit flow/scripts/channel_picture.tcl > $(BUILD)/rtsa_channel/picture.log 2>&1
+	@echo "rtsa_channel picture: $(CHANNEL_PICTURE)"
