@@ -62,3 +62,16 @@ set_input_delay  {*}$shift_clock -max 400 $shift_inputs
 set_input_delay  {*}$shift_clock -min   0 $shift_inputs
 set_output_delay {*}$shift_clock -max 400 $shift_outputs
 set_output_delay {*}$shift_clock -min   0 $shift_outputs
+
+# ------------------------------------------------------------------------------
+# Sample FIFO crossing
+# ------------------------------------------------------------------------------
+# In shift every scan flop takes SI, and the synchronizer first stages are in
+# no chain, so what the clk_core side takes on D from the clk_smp flops is
+# never used. With one clock on both trees these paths read as hold misses of
+# up to 60 ps at the fast corner, so their hold checks are dropped. Their
+# setup stays timed.
+set smp_sources   [get_cells {u_smp_if.g_entry* u_smp_if.write_gray* u_smp_if.write_active*}]
+set core_captures [get_pins -of_objects [get_cells {u_smp_if.sample_iq* u_smp_if.g_write_gray_sync* \
+                                                   u_smp_if.u_write_active_sync*}] -filter "name == D"]
+set_false_path -hold -from $smp_sources -to $core_captures

@@ -74,20 +74,24 @@ set core_flops   [serpentine $core_flops $band]
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
-# Chain 0 takes the clk_smp flops first. The rest of the clk_core flops are
-# cut into even runs, one per chain.
+# The clk_core flops are cut into even runs, one per chain, and chain 0
+# carries the clk_smp flops in the middle of its run. A chain end pulls its
+# flop towards the scan port on the east edge, which would drag a sample flop
+# out of the west-edge FIFO and stretch the clk_smp tree across the block.
 set chain_count  4
 set total        [expr {[llength $sample_flops] + [llength $core_flops]}]
 set chain_length [expr {($total + $chain_count - 1) / $chain_count}]
-set chains [list $sample_flops]
+set chains {}
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set room [expr {$chain_length - [llength [lindex $chains $chain]]}]
+  set room [expr {$chain == 0 ? $chain_length - [llength $sample_flops] : $chain_length}]
   set last [expr {min($first + $room, [llength $core_flops]) - 1}]
-  lset chains $chain [concat [lindex $chains $chain] [lrange $core_flops $first $last]]
+  lappend chains [lrange $core_flops $first $last]
   set first [expr {$last + 1}]
-  if {$chain + 1 < $chain_count} { lappend chains {} }
 }
+set head [lindex $chains 0]
+set half [expr {[llength $head] / 2}]
+lset chains 0 [concat [lrange $head 0 [expr {$half - 1}]] $sample_flops [lrange $head $half end]]
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
@@ -107,8 +111,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set root [clock_root [[$flop findITerm CLK] getNet]]
 
     # A DLLx1 clocked by the launching tree holds the bit for half a cycle
-    # where the chain passes from clk_smp to clk_core, since the two trees
-    # are skewed apart in shift.
+    # where the chain passes between the clk_core and clk_smp trees, since
+    # the two are skewed apart in shift.
     if {$previous_root ne "" && $root ne $previous_root} {
       set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_[incr lockups]"]
       [$lockup findITerm D] connect $link
