@@ -654,50 +654,57 @@ In the RTL scan_out is tied 0. The chains are stitched in layout.
 12.1 Sizes
 ~~~~~~~~~~
 
-The sizes below are the plan's estimates. They are redone from the first
-synthesis, whose counts replace the marked row.
+The sizes below are the plan's estimates beside the figures of the first
+full-size synthesis at HYPOTHESES = 4, which the floorplans use.
 
-==============================================  =========  =========  ==========
-quantity                                        partition  top (own)  basis
-==============================================  =========  =========  ==========
-standard cells, measured at first synthesis     27,000     17,000     estimate
-standard-cell area at 0.15 um2 a cell (um2)     4,050      2,550      estimate
-SRAM area (um2)                                 3,160      22,344     kit LEF
-core area at 53% utilization (um2)              13,600     46,970     derived
-SRAM input pins                                 338        2,128      kit LEF
-==============================================  =========  =========  ==========
+==============================================  =========  =========  =========  =========  ==========
+quantity                                        partition  partition  top (own)  top (own)  basis
+                                                estimate   measured   estimate   measured
+==============================================  =========  =========  =========  =========  ==========
+standard cells                                  27,000     25,380     17,000     25,813     synthesis
+standard-cell area (um2)                        4,050      3,557      2,550      3,669      synthesis
+SRAM area (um2)                                 3,160      3,160      22,344     22,344     kit LEF
+core area at 53% utilization (um2)              13,600     12,673     46,970     49,082     derived
+SRAM input pins                                 338        338        2,128      2,128      kit LEF
+==============================================  =========  =========  =========  =========  ==========
 
 The SRAM areas are 702.24 um2 for a fakeram_256x64 (16.72 x 42.0 um),
 351.12 um2 for a fakeram7_256x32 (8.36 x 42.0 um) and 2,793 um2 for a
 fakeram7_256x256 (33.25 x 84.0 um). A partition needs
-(4,050 + 3,160) / 0.53 = 13,600 um2, which is 219 x 62.1 um, 230 rows of
-0.27 um. The top's own cells and SRAMs need (2,550 + 22,344) / 0.53 =
-46,970 um2.
+(3,557 + 3,160) / 0.53 = 12,673 um2, which at 230 rows of 0.27 um is
+204.066 x 62.1 um (3,779 sites). Its core is inset one row at the top and
+bottom, so that the edge rails keep their vias to the straps. The top's own
+cells and SRAMs need (3,669 + 22,344) / 0.53 = 49,082 um2.
 
 12.2 Die and channels
 ~~~~~~~~~~~~~~~~~~~~~
 
-The die holds four partitions, the top's own area and the 50 x 50 um keep-out,
-4 x 13,600 + 46,970 + 2,500 = 103,870 um2. At 1.4:1 this is 381.3 x 272.4 um,
-taken as 381 x 272 um (103,632 um2). The top's own utilization counts its cells
-and SRAMs over the die less the partitions and the keep-out,
-24,894 / 46,732 = 53.3%.
+The die holds four partitions, three 5 um channels between them, the top's own
+area and the 50 x 50 um keep-out: 4 x 12,673 + 3 x 5 x 204.066 + 49,082 +
+2,500 = 105,333 um2. At 1.4:1 this is 384.01 x 274.29 um, taken as 7,112
+sites by 1,016 rows, 384.048 x 274.32 um. The top's own utilization counts
+its cells and SRAMs over the die less the partitions, the channels between
+them and the keep-out, 26,013 / 49,099 = 53.0%.
 
 The partitions stand in a column along the west edge, chan0 at the south, with
-5 um channels between them (limit 10 um). The column is
-4 x 62.1 + 3 x 5 = 263.4 um high, which leaves 4.3 um above and below it. An
-8 um strip at the west die edge holds the port buffers and the clk_smp clock
-muxes, so the column spans x = 8 to 227 um.
+5 um channels between them (limit 10 um), at y = 5.472 + 67.104 k um. An
+8.208 um strip at the west die edge holds the port buffers and the clk_smp
+clock muxes, so the column spans x = 8.208 to 212.274 um. Positions are
+snapped so that every pin lands on a routing track.
 
 12.3 Placement
 ~~~~~~~~~~~~~~
 
 Data flows west to east. Each partition's sample pins are on its west edge,
 level with its die ports. Its clk_core, start\_, sym\_, gate\_, rbp\_, reg\_ and
-scan pins are on its east edge, facing the top. Inside a partition the ring
-banks and the twiddle bank stand in a row along one long edge, with the
-transform datapath among their pin edges, capture and tracker towards the west
-and rbpower towards the east.
+scan pins are on its east edge, facing the top. Inside a partition the SRAMs
+stand along the south edge in two groups: ring half A (banks 0 and 1) at the
+west end and half B (banks 2 and 3) with the twiddle bank at the east end, with
+their pin edges facing each other within each group and the transform
+datapath between the groups. One row of all five banks was tried first and
+left 14,698 global-route overflows, because the banks block M2 to M4 over
+42 um of the 62.1 um height. Soft placement blockages over the strips above
+the groups keep those strips for routing.
 
 The top occupies the east part. Each channel's two grid banks stand as a pair
 with their pin edges facing each other (one mirrored) and the grid engine

@@ -687,7 +687,8 @@ class Check:
 
     # The outline was derived from the synthesized netlist, so the starting
     # utilization is taken from it: its cells and SRAMs over the core, which at
-    # the top leaves out the partitions and the keep-out. Scan flops, taps and
+    # the top leaves out the partitions, the channels between them and the
+    # keep-out. Scan flops, taps and
     # repair buffers come later, and their sum is only reported.
     def utilization(self):
         layout = self.layout
@@ -695,7 +696,12 @@ class Check:
         core_area = area(core)
         partitions = [name for name, entry in layout.design.components.items()
                       if self.is_top and entry["master"] == self.level["partition"]]
-        taken = sum(area(clip(layout.box(name), core)) for name in partitions)
+        boxes = sorted((layout.box(name) for name in partitions), key=lambda box: box[1])
+        taken = sum(area(clip(box, core)) for box in boxes)
+        for lower, upper in zip(boxes, boxes[1:]):
+            channel = (max(lower[0], upper[0]), lower[3], min(lower[2], upper[2]), upper[1])
+            if channel[3] > channel[1] and channel[2] > channel[0]:
+                taken += area(clip(channel, core))
         if self.is_top:
             taken += area(clip(self.keepout(), core))
         free_area = (core_area - taken) / layout.dbu ** 2
