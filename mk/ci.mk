@@ -18,12 +18,16 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # Landing checks
 # ------------------------------------------------------------------------------
 # Steps run in order and the first failure stops the run.
-.PHONY: ci
-ci:
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
 	signoff run signoff/rtsa_channel.toml --only lock,design,bench,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_channel
 	signoff run signoff/rtsa_top.toml --only lock,design,bench,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_top
+
+ci-layout:
 	$(MAKE) --no-print-directory place-channel
 	$(MAKE) --no-print-directory equiv-channel
 	$(MAKE) --no-print-directory equiv-channel-bad
