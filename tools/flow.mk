@@ -5,6 +5,7 @@
 BUILD     ?= build/flow
 THREADS   ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 SYNTHESIS := gatesyn
 LAYOUT    := /usr/local/bin/laypnr
