@@ -21,8 +21,8 @@ CHANNEL_VIEW_SOURCE ?= $(CHANNEL_RESULTS)/3_place.odb
 VIEW_SCRIPT         := flow/scripts/top_channel_views.tcl
 
 ifneq ($(wildcard $(CHANNEL_VIEWS)/rtsa_channel.lef),)
-TOP_CHANNEL_VIEWS := $(CHANNEL_VIEWS)
-TOP_VIEW_TARGET   := views-channel
+TOP_CHANNEL_VIEWS := $(TOP_BUILD)/partition
+TOP_VIEW_TARGET   := partition-views
 else
 TOP_CHANNEL_VIEWS := $(TOP_VIEWS)
 TOP_VIEW_TARGET   := channel-views
@@ -43,6 +43,18 @@ channel-views: place-channel
 	  rm -f $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(TOP_VIEWS)/*.log && \
 	  $(call write_view,SS) && $(call write_view,TT) && $(call write_view,FF) && \
 	  echo "rtsa_channel placed views: $(TOP_VIEWS)")
+
+# The routed partition's hand-off views are copied in one go, so that the
+# top's layout and its sign-off keep the views they were made with while the
+# partition is rebuilt.
+PARTITION_VIEW_FILES := $(addprefix $(CHANNEL_VIEWS)/rtsa_channel,.lef .gds _SS.lib _TT.lib _FF.lib)
+
+.PHONY: partition-views
+partition-views: views-channel
+	$(call if_changed,$(TOP_BUILD)/stamps/partition-views.sha,$(PARTITION_VIEW_FILES),\
+	  mkdir -p $(TOP_BUILD)/partition && \
+	  cp $(PARTITION_VIEW_FILES) $(TOP_BUILD)/partition/ && \
+	  echo "rtsa_channel routed views: $(TOP_BUILD)/partition")
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -65,9 +77,79 @@ TOP_PLACE_INPUTS = $(TOP_NETLIST) $(TOP_CONFIG) $(TOP_SDC) $(TOP_HOOKS) \
 .PHONY: place-top
 place-top: synth-top $(TOP_VIEW_TARGET)
 	$(call if_changed,$(TOP_BUILD)/stamps/place-top.sha,$(TOP_PLACE_INPUTS),\
-	  rm -rf $(TOP_WORK) && \
+	  rm -rf $(TOP_WORK) $(addprefix $(TOP_BUILD)/stamps/,cts-top.sha route-top.sha gds-top.sha) && \
 	  { $(TOP_FLOW) place > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; false; }; } && \
 	  echo "rtsa_top placed: $(TOP_RESULTS)/3_place.odb")
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+# Each stage starts from the stamped stage before and clears the stamps of
+# the stages after it, whose files it removes. The -o names keep the flow
+# from making the netlist again, since synth-top owns it.
+TOP_STAGES = $(TOP_FLOW) \
+  -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+
+TOP_CTS_SCRIPTS = $(addprefix flow/scripts/,top_cts.tcl top_post_cts.tcl top_clock_report.tcl)
+
+.PHONY: cts-top route-top gds-top
+cts-top: place-top
+	$(call if_changed,$(TOP_BUILD)/stamps/cts-top.sha,\
+	  $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_CTS_SCRIPTS),\
+	  rm -f $(TOP_RESULTS)/[456]_* $(addprefix $(TOP_BUILD)/stamps/,route-top.sha gds-top.sha) && \
+	  { $(TOP_STAGES) cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -20 $(TOP_BUILD)/cts.log; false; }; } && \
+	  echo "rtsa_top clock tree: $(TOP_RESULTS)/4_cts.odb")
+
+route-top: cts-top
+	$(call if_changed,$(TOP_BUILD)/stamps/route-top.sha,\
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_SDC) flow/scripts/top_fastroute.tcl \
+	  flow/scripts/top_post_route.tcl,\
+	  rm -f $(TOP_RESULTS)/[56]_* $(TOP_BUILD)/stamps/gds-top.sha && \
+	  { $(TOP_STAGES) route > $(TOP_BUILD)/route.log 2>&1 || { tail -20 $(TOP_BUILD)/route.log; false; }; } && \
+	  echo "rtsa_top routed: $(TOP_RESULTS)/5_route.odb")
+
+gds-top: route-top
+	$(call if_changed,$(TOP_BUILD)/stamps/gds-top.sha,\
+	  $(TOP_RESULTS)/5_route.odb,\
+	  rm -f $(TOP_RESULTS)/6_* && \
+	  { $(TOP_STAGES) finish > $(TOP_BUILD)/finish.log 2>&1 || { tail -20 $(TOP_BUILD)/finish.log; false; }; } && \
+	  echo "rtsa_top final: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds")
+
+# ------------------------------------------------------------------------------
+# Routed checks
+# ------------------------------------------------------------------------------
+# Scan shift timing (hold at FF, setup at SS) and the clock arrivals of each
+# corner, each in a layout session of its own on the final database.
+TOP_CHECKS := $(TOP_BUILD)/checks
+
+define top_check
+CHECK_CORNER=$2 SHIFT_CORNER=$2 FLOW_HOME=$(FLOW_HOME) \
+TOP_DB=$(TOP_RESULTS)/6_final.odb CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) \
+SHIFT_SDC=constraints/rtsa_top.shift.sdc TOP_CONSTRAINTS=$(TOP_SDC) REPORT_DIR=$(TOP_CHECKS) \
+$(LAYOUT) -threads $(THREADS) -exit flow/scripts/$1.tcl > $(TOP_CHECKS)/$1_$2.log 2>&1
+endef
+
+.PHONY: shift-check-top clock-check-top picture-top
+shift-check-top: gds-top
+	@mkdir -p $(TOP_CHECKS)
+	$(call top_check,top_shift_check,FF); status=$$?; \
+	$(call top_check,top_shift_check,SS) || status=1; \
+	grep -h "^shift check [A-Z]*:" $(TOP_CHECKS)/top_shift_check_*.log; exit $$status
+
+clock-check-top: gds-top
+	@mkdir -p $(TOP_CHECKS)
+	$(call top_check,top_clock_check,SS) && $(call top_check,top_clock_check,TT) && \
+	$(call top_check,top_clock_check,FF)
+	@cat $(TOP_CHECKS)/clocks_SS.rpt $(TOP_CHECKS)/clocks_FF.rpt
+
+# Picture of the routed top
+picture-top: gds-top
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TOP_DEF=$(TOP_RESULTS)/6_final.def \
+	  CHANNEL_LEF=$(TOP_CHANNEL_VIEWS)/rtsa_channel.lef \
+	  PICTURE=$(abspath $(TOP_BUILD))/routed.png \
+	  $(PICTURE_TOOL) -gui -exit -no_splash flow/scripts/top_picture.tcl \
+	  > $(TOP_BUILD)/picture_routed.log 2>&1
+	@echo "picture: $(TOP_BUILD)/routed.png"
 
 # ------------------------------------------------------------------------------
 # Placed reports
