@@ -16,6 +16,13 @@ set fab_gate [get_pins {u_rst_clk*fab*/GCLK}]
 create_generated_clock -name clk_fab -source [get_ports clk_core] -master_clock clk_core \
   -edges {1 2 5} $fab_gate
 
+# clk_core would otherwise pass the gate as well and time the clk_fab
+# registers a second time as clk_core registers, at every clk_core edge. It
+# stops at the clk_fab root mux, one pin after the gate, because a stop on
+# the gate output itself also drops the clk_fab source latency.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] \
+  [get_pins {u_rst_clk*u_mux_fab*/A1}]
+
 # axis_aclk is clk_fab forwarded to the host, so it is generated on the port
 # and the AXI4-Stream budgets count from it.
 create_generated_clock -name axis_aclk -source $fab_gate -master_clock clk_fab \

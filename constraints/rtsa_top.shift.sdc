@@ -53,8 +53,48 @@ set shift_inputs [get_ports {smp*_iq[*] smp*_valid ssb_data[*] ssb_valid \
                              cfg_req cfg_we cfg_addr[*] cfg_wdata[*] axis_tready scan_in[*]}]
 set shift_outputs [get_ports {ssb_ready cfg_ack cfg_rdata[*] axis_aclk \
                               axis_tdata[*] axis_tvalid axis_tlast scan_out[*]}]
+# The tester holds its inputs and expects the outputs for 500 ps around the
+# scan_clk edge. The scan_clk trees differ by up to 300 ps, since each
+# functional tree keeps its own insertion in shift.
 set shift_clock [at_mean_arrival scan_clk]
 set_input_delay  {*}$shift_clock -max 1000 $shift_inputs
-set_input_delay  {*}$shift_clock -min    0 $shift_inputs
+set_input_delay  {*}$shift_clock -min  500 $shift_inputs
 set_output_delay {*}$shift_clock -max 1000 $shift_outputs
-set_output_delay {*}$shift_clock -min    0 $shift_outputs
+set_output_delay {*}$shift_clock -min  500 $shift_outputs
+
+# ------------------------------------------------------------------------------
+# Register port crossing
+# ------------------------------------------------------------------------------
+# In shift every scan flop takes SI, and the synchronizer first stages are in
+# no chain, so what the clk_core side takes on D from the clk_cfg side is
+# never used. The clk_cfg tree is about 300 ps shorter than the clk_core
+# tree, so these paths read as hold misses. Their hold checks are dropped,
+# and their setup stays timed.
+set cfg_sources   [get_cells {u_cfg_if.request* u_cfg_if.hold_*}]
+set core_captures [get_pins -of_objects [get_cells {u_cfg_if.u_sync_req.stage1* u_cfg_if.bus_*}] \
+                     -filter "name == D"]
+set_false_path -hold -from $cfg_sources -to $core_captures
+
+# ------------------------------------------------------------------------------
+# Readout crossing
+# ------------------------------------------------------------------------------
+# In shift scan_clk enters the clk_fab tree at its root mux and skips the
+# root delay line and the divider's gate, so it reaches the clk_fab registers
+# about 150 ps earlier, against clk_core, than in functional mode. What the
+# clk_core side of the readout takes on D from the clk_fab control registers
+# is never used in shift, so these hold checks are dropped as well. Their
+# setup stays timed, and the chain links (SI) keep their hold checks.
+set fab_sources      [get_cells {u_readout.axis_tvalid* u_readout.axis_tlast* \
+                                 u_readout.read_pointer* u_readout.second_half*}]
+set readout_captures [get_pins -of_objects [get_cells u_readout.*] -filter "name == D"]
+set_false_path -hold -from $fab_sources -to $readout_captures
+
+# ------------------------------------------------------------------------------
+# Die resets
+# ------------------------------------------------------------------------------
+# The resets are asynchronous to scan_clk as to every functional clock. The
+# sample resets still reach the partitions' rst_smp_n pins in shift, so each
+# reset keeps the functional mode's bound and no hold check.
+set reset_ports [get_ports {rst_core_n rst_cfg_n rst_smp0_n rst_smp1_n rst_smp2_n rst_smp3_n}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

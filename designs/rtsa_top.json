@@ -134,7 +134,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rtsa_channel"
   ],
   "platform": "asap7",
   "flow": {

@@ -29,6 +29,7 @@ export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(CHANNEL_VIEWS)/rtsa_channel.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export ADDITIONAL_GDS  = $(CHANNEL_VIEWS)/rtsa_channel.gds
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                          $(CHANNEL_VIEWS)/rtsa_channel_SS.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
@@ -67,11 +68,44 @@ export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/top_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/top_placed.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The trunk to the partitions, the root and the clk_fab branch are placed by
+# script. The builder then grows the top's own trees below the nets that the
+# script lists. TOP_TREE_DELAY buffers delay the top's registers to meet the
+# partitions' registers behind the trunk. The clk_fab gate hangs on that
+# line after FAB_TAP stages, which puts its registers in the same window.
+export CTS_ARGS               = -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
+                                -sink_clustering_size 30 -max_skew 30
+export TOP_TREE_DELAY         = 6
+export FAB_TAP                = 3
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export TOP_CONSTRAINTS        = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# Hold keeps 10 ps in hand at both corners for the difference between the
+# placement's wire estimates and extraction.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 10
+
+# Design repair keeps 20% under the slew and capacitance limits, because
+# scan_en at the readout's row buffers was otherwise left 5% over the
+# 320 ps slew limit once extracted.
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # Signals stay below M8, which with M9 carries only the grid.
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/top_fastroute.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_route.tcl
 
 # ------------------------------------------------------------------------------
 # Final report

@@ -133,7 +133,9 @@ foreach {y0 y1} $edges {
 # ------------------------------------------------------------------------------
 # Banks 2c and 2c+1 belong to channel c. Each pair faces its pin edges across
 # the grid engine's gap, the even bank mirrored. The backs of neighbouring
-# pairs abut. Channels 0 and 1 take the south row, 2 and 3 the row above.
+# pairs stand 0.4 um apart, since the banks' M1 to M4 obstructions break
+# the metal spacing rule where they abut. Channels 0 and 1 take the south
+# row, 2 and 3 the row above.
 set banks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
@@ -150,6 +152,7 @@ set bank_height [[[dict get $banks 0] getMaster] getHeight]
 set logic_gap   [microns 8.0]
 set engine_gap  [microns 10.5]
 set row_gap     [microns 5.0]
+set pair_gap    [microns 0.4]
 set rows_x      [snap_up [expr {$partition_east + $logic_gap}] $grid_x]
 
 foreach {row channels} {0 {0 1} 1 {2 3}} {
@@ -159,7 +162,7 @@ foreach {row channels} {0 {0 1} 1 {2 3}} {
     place_fixed [dict get $banks [expr {2 * $channel}]] MY $x $y
     set x [snap_up [expr {$x + $bank_width + $engine_gap}] $grid_x]
     place_fixed [dict get $banks [expr {2 * $channel + 1}]] R0 $x $y
-    set x [snap_up [expr {$x + $bank_width}] $grid_x]
+    set x [snap_up [expr {$x + $bank_width + $pair_gap}] $grid_x]
   }
   if {$x > [$die xMax]} {
     error "grid bank row $row ends at [expr {double($x) / $dbu}] um, beyond the die"

@@ -1,5 +1,5 @@
 # ==============================================================================
-# top_picture.tcl : picture of the placed top
+# top_picture.tcl : picture of the top layout
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7

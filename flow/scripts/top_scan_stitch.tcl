@@ -48,11 +48,16 @@ proc serpentine {flops band} {
 }
 
 # The largest clock goes first, so that a chain changes clock as seldom as
-# possible.
+# possible. The clk_cfg flops come next and never end the last chain, since
+# in functional mode the chain ends are timed against clk_core, to which
+# clk_cfg is asynchronous.
 set band    [expr {round(5.4 * $dbu)}]
 set sizes   [lmap key [dict keys $groups] { list [llength [dict get $groups $key]] $key }]
+set sizes   [lsort -integer -decreasing -index 0 $sizes]
+set cfg     [lsearch -all -inline -glob -index 1 $sizes *clk_cfg*]
+set others  [lsearch -all -inline -not -glob -index 1 $sizes *clk_cfg*]
 set ordered {}
-foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+foreach entry [concat [lrange $others 0 0] $cfg [lrange $others 1 end]] {
   lassign $entry size key
   puts [format "scan stitch: %-16s %5d flops" $key $size]
   lappend ordered {*}[serpentine [dict get $groups $key] $band]
