@@ -16,8 +16,16 @@ run    level            stage reached   WNS ps    TNS ps    hold ps    overflow 
 r01    both             synthesis       0 / +3    -         -          -          -      3,557 / 3,669
 r02    rtsa_channel     placement       +29.9     0         +3.5       -          -      4,125.7
 r03    rtsa_top         placement       +42.4     0         +10.4      615        -      4,323.5
+r04    rtsa_top         clock tree      +52.5     0         +10.0      -          -      -
+r05    rtsa_top         GDS             +28.6     0         +9.7       7          0      4,396.6
+r06    rtsa_channel     sign-off        +27.1     0         +16.3      2          0      4,281
+r07    rtsa_top         sign-off        +31.2     0         +9.2       -          0      4,396.6
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
 cell area at HYPOTHESES = 4. The hold figures of r02 and r03 are before any
 clock tree, with ideal clocks.
+r04 gives the flow's figures after the tree and its repair, with estimated
+wires. r05 gives extracted figures of the routed top on the partition's
+routed views, each corner timed alone, and r06 and r07 the sign-off
+command's figures on the final layouts.
