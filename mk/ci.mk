@@ -22,9 +22,9 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run signoff/rtsa_channel.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	signoff run signoff/rtsa_channel.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_channel
-	signoff run signoff/rtsa_top.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	signoff run signoff/rtsa_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_top
 
 ci-layout:
@@ -38,6 +38,7 @@ ci-layout:
 	  --out $(CI_OUT)/rtsa_top.early
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-floorplan-channel
+	$(MAKE) --no-print-directory checks-bad
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan rules
