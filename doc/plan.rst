@@ -802,14 +802,42 @@ budget, which is why the SRAM clock pins are driven early. The partition's
 budget is ample. Hold at top-to-partition paths at the fast corner draws on
 both budgets.
 
-13.4 Symbol gate latency
+13.4 Timing exceptions in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode one clock, scan_clk, drives every tree, so crossings that are
+bounded by set_max_delay in functional mode become paths inside one clock.
+Three groups of their hold checks are dropped in the shift SDCs, and their
+setup checks stay. The table gives each group and the reason that it cannot
+fail.
+
+=========================================  ===============================================
+paths (hold only)                          reason
+=========================================  ===============================================
+partition: clk_smp FIFO words, write       scan_en is 1 by case analysis in shift, so the
+pointer and write flag to the clk_core     mux of every scan flop selects SI and its D pin
+D pins of smp_if                           captures nothing. The synchronizer first stages
+                                           are plain flops on no chain, so what they
+                                           capture is never shifted out.
+top: cfg_if request and held access to     as above, for the register port's crossing
+the clk_core synchronizer and bus
+registers
+top: readout's clk_fab control registers   as above, for the readout buffer's crossing
+to the D pins of the readout
+=========================================  ===============================================
+
+The exceptions end only on D pins, so every chain link (the SI pins and the
+lockup latches) keeps its hold check, and the sign-off's shift-mode timing
+judges them at every corner.
+
+13.5 Symbol gate latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The gate decision takes 3 clk_core cycles from its launch flop in the top to
 the sequencer flop (launch, a repeater flop at the partition's edge, the
 partition's input flop, the sequencer), against a limit of 4.
 
-13.5 Transform cycle budget
+13.6 Transform cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The work per window is given in the following table.
