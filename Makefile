@@ -3,7 +3,7 @@
 # ==============================================================================
 # Tool commands live in tools/, whose README names the tool of each step.
 
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := handoff
 
 include tools/flow.mk
 include tools/top_flow.mk
@@ -12,15 +12,56 @@ include mk/ci.mk
 include mk/checks.mk
 
 # ------------------------------------------------------------------------------
-# Implementation
+# Hand-off views
 # ------------------------------------------------------------------------------
-# synth-channel   channel partition netlist
-# synth-top       top netlist, with the partition as a black box
-# place-channel   channel partition through global and detailed placement
-# channel-views   partition LEF and Liberty views for the top
-# place-top       top through global and detailed placement
+# The default goal rebuilds both levels to GDS and gathers what chip
+# integration takes: GDS, the partition's LEF and Liberty, netlists, SPEF and
+# the SDC of both modes.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: gds-channel views-channel gds-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtsa_channel $(HANDOFF)/rtsa_top
+	cp $(CHANNEL_VIEWS)/rtsa_channel.gds $(CHANNEL_VIEWS)/rtsa_channel.lef \
+	   $(CHANNEL_VIEWS)/rtsa_channel.v $(CHANNEL_VIEWS)/rtsa_channel_*.lib \
+	   $(CHANNEL_VIEWS)/rtsa_channel_*.spef constraints/rtsa_channel.*.sdc $(HANDOFF)/rtsa_channel/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rtsa_top/rtsa_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rtsa_top/rtsa_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rtsa_top/rtsa_top.spef
+	cp constraints/rtsa_top.*.sdc $(HANDOFF)/rtsa_top/
+	@echo "hand-off views in $(HANDOFF)"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, the sign-off command on each level
+# (partition first, since the top's levels check reads its verdict), then the
+# project's own checks. One whole sign-off runs at a time.
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/rtsa_channel.toml --out build/signoff/rtsa_channel; \
+	channel=$$?; \
+	signoff run signoff/rtsa_top.toml --out build/signoff/rtsa_top; \
+	top=$$?; \
+	$(MAKE) --no-print-directory checks; \
+	checks=$$?; \
+	test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+# handoff         both levels to GDS and the hand-off views (default)
+# signoff         handoff, the sign-off command on both levels, the checks
 # ci              the checks run on every landing
+# synth-channel   partition netlist            synth-top      top netlist
+# place-channel   partition placed             place-top      top placed
+# route-channel   partition routed             route-top      top routed
+# gds-channel     partition GDS                gds-top        top GDS
+# views-channel   partition LEF, Liberty, SPEF for the top
+# equiv-channel   placed partition proved against the RTL (also equiv-top)
+# checks          the project's own checks     checks-bad     their failing cases
+# picture-channel picture-top                  layout pictures
 
 .PHONY: help
 help:
-	@echo "targets: synth-channel synth-top place-channel channel-views place-top ci"
+	@sed -n '/^# handoff/,/^# picture/p' Makefile | cut -c3-
