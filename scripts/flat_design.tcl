@@ -107,6 +107,10 @@ proc translate {words} {
         if {[lindex $result end] in {-from -to}} { lset result end -through }
         lappend result [get_pins [lrange $word 1 end]]
       }
+      @cells { lappend result [get_cells [lrange $word 1 end]] }
+      @cell_pins {
+        lappend result [get_pins -of_objects [get_cells [lrange $word 2 end]] -filter [lindex $word 1]]
+      }
       default { lappend result $word }
     }
   }
@@ -137,6 +141,21 @@ proc copy_ports {copy args} {
   return [list @pins {*}[lmap name [lindex $args end] { string cat $copy / $name }]]
 }
 
+# Cells of the partition's own SDC are the copy's cells, and their pins are
+# taken by -of_objects with the SDC's own filter.
+proc copy_cells {copy args} {
+  return [list @cells {*}[lmap name [lindex $args end] { string cat $copy / $name }]]
+}
+
+proc copy_pins {args} {
+  set cells  [lindex $args [expr {[lsearch -exact $args -of_objects] + 1}]]
+  set filter [lindex $args [expr {[lsearch -exact $args -filter] + 1}]]
+  if {[lindex $cells 0] ne "@cells" || $filter eq ""} {
+    error "flat timing reads partition pins only as -of_objects of cells with a filter: $args"
+  }
+  return [list @cell_pins $filter {*}[lrange $cells 1 end]]
+}
+
 # The timer reads each caller's command line as a list to name the SDC line,
 # so the command is run from a plain list.
 proc copy_exception {command args} {
@@ -155,6 +174,8 @@ proc partition_exceptions {copy sdc} {
   $reader alias create_clock copy_clock $copy
   $reader alias get_clocks copy_clocks
   $reader alias get_ports copy_ports $copy
+  $reader alias get_cells copy_cells $copy
+  $reader alias get_pins copy_pins
   foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
     $reader alias $command copy_exception $command
   }
