@@ -43,3 +43,12 @@ DRC                             0            116,560 stock markers not judged
 The skew figure is that of shift mode, where one scan_clk runs through the
 clk_cfg tree (100 ps at SS) and the clk_core tree (430 ps) alike. In
 functional mode the top's clk_core registers span 41 ps at SS.
+
+The three faults were then fixed: rtsa_channel was added to the macros of
+designs/rtsa_top.json, and the partition's and the top's whole runs were
+repeated with --record on the same layouts, the partition first. Both gave
+SIGNOFF PASS (runs/signoff_rtsa_channel.txt and runs/signoff_rtsa_top.txt);
+the top's levels check then read the partition's PASS on the same GDS and
+RTL. The recorded figures are in runs/signoff.csv. These runs used the
+layouts already built in this working copy, not a make signoff from a clean
+checkout.

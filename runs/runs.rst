@@ -19,7 +19,7 @@ r03    rtsa_top         placement       +42.4     0         +10.4      615      
 r04    rtsa_top         clock tree      +52.5     0         +10.0      -          -      -
 r05    rtsa_top         GDS             +28.6     0         +9.7       7          0      4,396.6
 r06    rtsa_channel     sign-off        +27.1     0         +16.3      2          0      4,281
-r07    rtsa_top         sign-off        +31.2     0         +9.2       -          0      4,396.6
+r07    rtsa_top         sign-off        +31.2     0         +9.2       7          0      4,396.6
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
