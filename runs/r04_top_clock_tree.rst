@@ -51,23 +51,23 @@ The table gives the arrivals at the top's registers (midpoint of early and
 late, SS) for each step. Hold buffers are those of the clock tree stage, and
 from the fifth row on, of the clock tree and global route stages together.
 
-====================================  =========  =========  =========  =========  =========
-tree                                  clk_core   clk_core   clk_fab    partition  hold
-                                      mean (ps)  spread     mean (ps)  pin (ps)   buffers
-====================================  =========  =========  =========  =========  =========
-one call, all nets                    420        467        287        228.5      2,171
-gated trees first, no delay line      361        315        287        228.5      841
-delay line of 5, roots apart          462        423        250 (1)    228.5      912
-divider on the register tree          435        80         249 (1)    228.5      939
-stop at the mux input, tap 4          432        70         370        228.5      1,780
-routed partition views, line 4, tap 3 423        82         402        208.1      2,513
-line 6, tap 3                         465        30 (2)     402        208.1      2,852
-same, routed and extracted            435        49 (2)     382        221.1      -
-====================================  =========  =========  =========  =========  =========
+=====================================  =========  ========  =========  =========  =======
+tree                                   clk_core   clk_core  clk_fab    partition  hold
+                                       mean (ps)  spread    mean (ps)  pin (ps)   buffers
+=====================================  =========  ========  =========  =========  =======
+one call, all nets                     420        467       287        228.5      2,171
+gated trees first, no delay line       361        315       287        228.5      841
+delay line of 5, roots apart           462        423       250 (1)    228.5      912
+divider on the register tree           435        80        249 (1)    228.5      939
+stop at the mux input, tap 4           432        70        370        228.5      1,780
+routed partition views, line 4, tap 3  423        82        402        208.1      2,513
+line 6, tap 3                          465        30 (2)    402        208.1      2,852
+same, routed and extracted             435        49 (2)    382        221.1      -
+=====================================  =========  ========  =========  =========  =======
 
-(1) without the clk_fab source latency, which the timer had dropped.
-(2) registers alone. The rows above count the grid bank clock pins too,
-which lie 50 ps early by design, and the third the divider, which then
+Note (1): without the clk_fab source latency, which the timer had dropped.
+Note (2): registers alone. The rows above count the grid bank clock pins
+too, which lie 50 ps early by design, and the third the divider, which then
 hung on the root.
 
 In the last row the partitions' registers are at 379 to 494 ps (mean 432),
