@@ -72,7 +72,9 @@ partition at H = 4, 26,400 at 6, 27,475 at 8 and 32,380 at 16), and the top
 came to 25,813 cells, well above its estimate. The default is therefore 4,
 which gives 126,925 cells in all, the nearest to 125,000 (131,413 at H = 6).
 The planned sizes are corrected to these measured figures: 25,300 cells per
-partition and 25,800 at the top. With four lanes a correction lies in -2..1
+partition and 25,800 at the top. After the timing changes of the top's RTL
+the frozen design synthesizes to 25,375 cells per partition and 23,752 at the
+top, 125,252 in all. With four lanes a correction lies in -2..1
 samples, so an error of 4 samples is pulled in over three or four windows of
 each loop.
 
