@@ -42,3 +42,10 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "bench_transform_cycles"
 max = 7000
+
+# outline at 53% starting utilization: synthesized cells and SRAMs of
+# 6,717 um2 over 52.5% to 53.5% of the partition's area
+[[goal]]
+figure = "die_area_um2"
+min = 12550
+max = 12800

@@ -93,3 +93,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_transform_cycles"
 max = 7000
+
+# outline at 53% starting utilization: the top's own cells and SRAMs of
+# 26,013 um2 over 52.5% to 53.5% of its own area, plus four partitions of
+# 12,672.5 um2, three 5 um channels and the 50 x 50 um keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 104900
+max = 105800
