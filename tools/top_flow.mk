@@ -13,19 +13,20 @@ PICTURE_TOOL := openroad
 # ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
-# The top places against views of the partition's placed database until the
-# partition's own hand-off views exist. The database is copied first, so
-# that a partition run that starts meanwhile cannot change it under the
-# views. Each corner has a session of its own.
+# The top is placed against the routed partition's hand-off views. With
+# EARLY_TOP=1 it is placed against views of the partition's placed database
+# instead, so that it can start before the partition is routed. That
+# database is copied first, so that a partition run that starts meanwhile
+# cannot change it under the views. Each corner has a session of its own.
 CHANNEL_VIEW_SOURCE ?= $(CHANNEL_RESULTS)/3_place.odb
 VIEW_SCRIPT         := flow/scripts/top_channel_views.tcl
 
-ifneq ($(wildcard $(CHANNEL_VIEWS)/rtsa_channel.lef),)
-TOP_CHANNEL_VIEWS := $(TOP_BUILD)/partition
-TOP_VIEW_TARGET   := partition-views
-else
+ifeq ($(EARLY_TOP),1)
 TOP_CHANNEL_VIEWS := $(TOP_VIEWS)
 TOP_VIEW_TARGET   := channel-views
+else
+TOP_CHANNEL_VIEWS := $(TOP_BUILD)/partition
+TOP_VIEW_TARGET   := partition-views
 endif
 
 define write_view
