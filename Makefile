@@ -36,12 +36,15 @@ handoff: gds-channel views-channel gds-top
 # ------------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, the sign-off command on each level
 # (partition first, since the top's levels check reads its verdict), then the
-# project's own checks. One whole sign-off runs at a time.
+# project's own checks. One whole sign-off runs at a time. SIGNOFF_FLAGS
+# passes options such as --record, after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: handoff
-	signoff run signoff/rtsa_channel.toml --out build/signoff/rtsa_channel; \
+	signoff run signoff/rtsa_channel.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_channel; \
 	channel=$$?; \
-	signoff run signoff/rtsa_top.toml --out build/signoff/rtsa_top; \
+	signoff run signoff/rtsa_top.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_top; \
 	top=$$?; \
 	$(MAKE) --no-print-directory checks; \
 	checks=$$?; \

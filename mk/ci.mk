@@ -50,7 +50,7 @@ check-floorplan-channel:
 
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) --level rtsa_top --def $(TOP_PLACED_DEF) \
-	  --config $(TOP_CONFIG) --netlist $(TOP_NETLIST) --var CHANNEL_VIEWS=$(abspath $(TOP_VIEWS))
+	  --config $(TOP_CONFIG) --netlist $(TOP_NETLIST) --var CHANNEL_VIEWS=$(abspath $(TOP_CHANNEL_VIEWS))
 
 # The case holds a pin on the wrong edge and a cell in the keep-out. The check
 # must exit 1 and fail exactly the rules listed with the case.

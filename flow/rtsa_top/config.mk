@@ -73,12 +73,14 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/top_placed.tcl
 # The trunk to the partitions, the root and the clk_fab branch are placed by
 # script. The builder then grows the top's own trees below the nets that the
 # script lists. TOP_TREE_DELAY buffers delay the top's registers to meet the
-# partitions' registers behind the trunk. The clk_fab gate hangs on that
-# line after FAB_TAP stages, which puts its registers in the same window.
+# partitions' registers behind the trunk, five since the partition's gated
+# output registers no longer arrive late. The clk_fab gate hangs on that
+# line after FAB_TAP stages. After three stages its registers arrived at
+# 417.5 ps at SS against the limit of 420, so it takes the first stage.
 export CTS_ARGS               = -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
                                 -sink_clustering_size 30 -max_skew 30
-export TOP_TREE_DELAY         = 6
-export FAB_TAP                = 3
+export TOP_TREE_DELAY         = 5
+export FAB_TAP                = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_post_cts.tcl
