@@ -59,8 +59,8 @@ used in the RTL, the constraints, the flow and sign-off.
 =========  ============  ============================  ==================  =====================  ==========================================
 level      module        instances                     planned cells       first synthesis        SRAMs
 =========  ============  ============================  ==================  =====================  ==========================================
-top        rtsa_top      1                             17,000 (estimate)   25,813                 8 x fakeram7_256x256
-partition  rtsa_channel  4 (u_chan0 to u_chan3)        27,000 (estimate)   27,475 (H = 8)         4 x fakeram_256x64, 1 x fakeram7_256x32
+top        rtsa_top      1                             23,752              25,813                 8 x fakeram7_256x256
+partition  rtsa_channel  4 (u_chan0 to u_chan3)        25,375              27,475 (H = 8)         4 x fakeram_256x64, 1 x fakeram7_256x32
                                                                            25,278 (H = 4)
 =========  ============  ============================  ==================  =====================  ==========================================
 
@@ -69,14 +69,14 @@ HYPOTHESES (H below), the number of tracker lanes, a parameter of rtsa_channel
 with legal even values 4 to 16. It is never overridden at instantiation. At
 the first full-size synthesis a lane cost about 560 cells (25,278 cells per
 partition at H = 4, 26,400 at 6, 27,475 at 8 and 32,380 at 16), and the top
-came to 25,813 cells, well above its estimate. The default is therefore 4,
-which gives 126,925 cells in all, the nearest to 125,000 (131,413 at H = 6).
-The planned sizes are corrected to these measured figures: 25,300 cells per
-partition and 25,800 at the top. After the timing changes of the top's RTL
-the frozen design synthesizes to 25,375 cells per partition and 23,752 at the
-top, 125,252 in all. With four lanes a correction lies in -2..1
-samples, so an error of 4 samples is pulled in over three or four windows of
-each loop.
+came to 25,813 cells, well above its estimate of 17,000. The default is
+therefore 4, which gives 126,925 cells in all, the nearest to 125,000
+(131,413 at H = 6). After the timing changes of the top's RTL the frozen
+design synthesizes to 25,375 cells per partition and 23,752 at the top,
+125,252 in all, and the planned cells above are corrected to these figures
+(the first estimates were 27,000 and 17,000). Section 12.1 gives them by
+unit. With four lanes a correction lies in -2..1 samples, so an error of 4
+samples is pulled in over three or four windows of each loop.
 
 The partition contains the following units, in data-flow order.
 
@@ -631,9 +631,12 @@ any pipeline or handshake it clears.
 11 Scan
 --------
 
-Scan is full mux-D scan with SDFH cells. Chains are kept within one clock tree,
-and a lockup latch (DLLx1) is placed at every link between two trees, that is,
-at a change of domain and at every partition boundary. A partition has 4
+Scan is full mux-D scan with SDFH cells. The flops of each level are stitched
+clock by clock, so that a chain changes clock tree as seldom as possible, and
+a lockup latch (DLLx1) is placed at every link between two trees. Chain 0 of
+each partition and the top's chain 19 each change tree and hold two lockup
+latches. No chain crosses a partition boundary between two flops, since the
+partition chains run straight to the die ports. A partition has 4
 chains on scan_in[3:0] and scan_out[3:0]. The top has 4 chains of its own and
 brings the 16 partition chains to its ports, as shown below.
 
@@ -677,6 +680,51 @@ fakeram7_256x256 (33.25 x 84.0 um). A partition needs
 204.066 x 62.1 um (3,779 sites). Its core is inset one row at the top and
 bottom, so that the edge rails keep their vias to the straps. The top's own
 cells and SRAMs need (3,669 + 22,344) / 0.53 = 49,082 um2.
+
+The frozen design's cells are given by unit in the following two tables, as
+counted by scripts/unit_sizes.py in the synthesized netlists. Synthesis keeps
+the names of registers and macros only, so every other cell is counted with
+the unit of the nearest named cell that it feeds, and a cell that feeds only
+SRAM pins with the unit that feeds it. Cells that feed only output ports are
+listed as ports. The counts are therefore close estimates at the borders
+between units.
+
+=====================  ========  =========  ==========
+partition unit         cells     um2        share
+=====================  ========  =========  ==========
+capture                9,519     1,338.6    37.5%
+tracker (in capture)   4,555     629.9      18.0%
+fft                    5,886     841.6      23.2%
+rbpower                2,787     397.2      11.0%
+smp_if                 981       183.9      3.9%
+sequencer              798       116.0      3.1%
+edge registers         430       68.1       1.7%
+regs                   312       40.5       1.2%
+ports                  107       4.8        0.4%
+total                  25,375    3,620.7    100%
+=====================  ========  =========  ==========
+
+=====================  ========  =========  ==========
+top unit               cells     um2        share
+=====================  ========  =========  ==========
+grid (4 engines)       14,110    2,005.6    59.4%
+readout                4,045     677.9      17.0%
+gate                   3,607     497.2      15.2%
+regs                   881       133.5      3.7%
+cfg_if                 475       77.9       2.0%
+ssb                    371       56.7       1.6%
+ports                  169       7.5        0.7%
+rst_clk                94        17.3       0.4%
+total                  23,752    3,473.5    100%
+=====================  ========  =========  ==========
+
+The top's excess over its first estimate of 17,000 lies in the four grid
+engines, 3,496 to 3,559 cells each. An engine updates a whole row of eight
+lanes with one read and one write of its bank, so it holds two slots of
+eight 32-bit lanes (512 flops behind 16 clock gates), and it applies eight
+saturating 22-bit adds and 10-bit max-hold compares across the 256-bit word
+of either bank in one cycle. The top has no edge registers of its
+own, since every partition port is registered inside the partition.
 
 12.2 Die and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -723,16 +771,24 @@ clk_core enters on the north edge just west of the keep-out. A placed trunk on
 M6 and M7 with a non-default rule runs from the root mux to a tap level with
 the middle of the partition column, about 100 um west and 136 um south, and
 branches with matched lengths of about 100 um to the middle of each
-partition's east edge (y = 35, 102, 170 and 237 um). With the root mux this is
-about 360 um and 190 ps. Each partition's tree runs west along its long axis,
+partition's east edge (y = 37.0, 104.1, 171.2 and 238.3 um). With the root
+mux this is about 360 um and 190 ps. Each partition's tree runs west along its long axis,
 about 250 um of M4 and M5 with one clock gate and two buffer levels, 270 ps.
 The insertion is thus 460 ps against the limit of 600 ps. The top's own sinks
 hang on a tree whose insertion is matched to 460 ps, and the skew across all
 clk_core registers is at most 100 ps.
 
-The clk_fab divider is clocked from an early branch beside the root, so the
-clk_fab registers arrive at about 400 ps, inside the clk_core window and under
-the 420 ps limit. The few clk_fab to clk_core bits take hold buffers. SRAM
+Inside a partition, a clock gate whose registers form two groups more than
+40 um apart gets a copy for the smaller group, placed at that group's
+centre. The rbpower gate is split so: its output registers stand at the east
+edge, 62 um from the rest of the unit, and behind one gate they arrived 55 to
+65 ps after the partition's other registers.
+
+The clk_fab divider and gate are clocked from the first stage of the delay
+line that holds back the top's own registers, beside the root, so the clk_fab
+registers arrive at about 370 ps at SS, under the 420 ps limit with about
+50 ps in hand and ahead of the clk_core registers. The clk_fab to clk_core
+bits take hold buffers. SRAM
 clock pins are taken off the tree before clock tree synthesis and driven about
 50 ps ahead of the local registers, which eases hold at the SRAM inputs. The
 grid's read-modify-write starts and ends at the same SRAM clock pin, so this
@@ -753,8 +809,8 @@ per fakeram7_256x32.
 12.6 Routing layers
 ~~~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M5 inside a partition and M1 to M7 at the top. M8 and M9
-carry power only.
+Signals are routed on M2 to M5 inside a partition and M2 to M7 at the top,
+and M1 holds only the cells' own pins and rails. M8 and M9 carry power only.
 
 -------------------
 13 Timing budgets
@@ -770,9 +826,11 @@ each level. The planned critical paths are the grid read-modify-write, the SRAM
 read data into the transform, and the butterfly multiplier, which is pipelined
 for 1.0 GHz.
 
-Top port budgets count from the mean clock arrival at the port registers, so
-the insertion cancels at the ports. Every port register lies within 5% of the
-period of that mean (50 ps on clk_core).
+Top port budgets count from the mean clock arrival at the registers of the
+port's clock (the register nearest that mean stands for it; macros, clock
+gates and the divider are left out), so the insertion cancels at the ports.
+Every port register lies within 5% of the period of that mean (50 ps on
+clk_core).
 
 13.2 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,7 +32,8 @@ puts "[expr {$flat ? "rtsa_top with $module" : $module}]: $mode at $corner"
 # ------------------------------------------------------------------------------
 # Libraries of the corner
 # ------------------------------------------------------------------------------
-# The SRAM views hold one typical corner only. The SDC derates them by 10%.
+# The SRAM views hold one typical corner only. Each level's SDC derates its
+# own SRAMs by 10%.
 foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
@@ -163,6 +164,24 @@ proc copy_exception {command args} {
   eval $words
 }
 
+# The top's SDC derates only its own SRAM. A derate of the partition's SDC
+# that names library cells applies to the partition's SRAMs wherever they
+# stand, so it is taken over as it is. Derates without cells equal the top's.
+proc copy_lib_cells {args} {
+  return [list @lib_cells {*}[lindex $args end]]
+}
+
+proc copy_derate {args} {
+  set cells [lindex $args end]
+  if {[lindex $cells 0] ne "@lib_cells"} {
+    return ""
+  }
+  set lib_cells [get_lib_cells [lrange $cells 1 end]]
+  set_timing_derate {*}[lrange $args 0 end-1] $lib_cells
+  puts "partition derate [lrange $args 0 end-1] on [llength $lib_cells] library cells"
+  return ""
+}
+
 proc partition_exceptions {copy sdc} {
   set ::copy_clock_names {}
   set reader [interp create]
@@ -179,6 +198,8 @@ proc partition_exceptions {copy sdc} {
   foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
     $reader alias $command copy_exception $command
   }
+  $reader alias get_lib_cells copy_lib_cells
+  $reader alias set_timing_derate copy_derate
   set file [open $sdc]
   $reader eval [read $file]
   close $file

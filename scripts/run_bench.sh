@@ -6,7 +6,7 @@ set -u
 shopt -s nullglob
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=1.0
 mkdir -p "$build"
 
