@@ -145,3 +145,32 @@ quality test (32 * mag > q * E)            floored products of low-level noise (
                                            c(n) by half an LSB, and with E = 0 the old test (>=)        test=tdd_gap
                                            passed, so a silent window corrected by -H/2 or at random.
 =========================================  ===========================================================  ==================================
+
+-------------------------------
+3 Findings of the first pass
+-------------------------------
+
+The layouts and the testbench of the first full pass were reviewed against
+the targets and the verification gaps before hand-off. The findings are
+listed below in the same form.
+
+=====  ========  ========================================  ========================================  ============================
+id     severity  failing case                              fix or reason for none                    covered by
+=====  ========  ========================================  ========================================  ============================
+P-1    high      Detailed routing of the partition gave    Both levels were built twice from one     r09, r11
+                 150 overflows on one run and 661 with     netlist at 8 threads, and every stage
+                 44 shorts on the next, from the same      database, DEF and GDS came out equal.
+                 inputs, so the flow could not be handed   The congested placement on which the
+                 off or taken through an ECO.              divergence was seen is no longer built.
+
+P-2    medium    clk_fab insertion was 417.5 ps against    The clk_fab gate takes the first stage    check-clock-tree, r10
+                 420 ps, less than one buffer or one       of the top's delay line instead of the
+                 re-route of margin.                       third: 369.2 ps at SS.
+
+P-3    medium    The partition's rbpower output            A clock gate whose registers form two     check-clock-tree, r10
+                 registers, 62 um from the rest of their   groups over 40 um apart gets a copy for
+                 gate's registers, and 11 registers hung   the smaller group. Partition arrivals
+                 on their branch arrived 55 to 65 ps       206.7 to 222.2 ps, flat skew 48.5 ps.
+                 late, which took the flat clk_core skew
+                 to 89.6 ps of its 100.
+=====  ========  ========================================  ========================================  ============================

@@ -20,6 +20,10 @@ r04    rtsa_top         clock tree      +52.5     0         +10.0      -        
 r05    rtsa_top         GDS             +28.6     0         +9.7       7          0      4,396.6
 r06    rtsa_channel     sign-off        +27.1     0         +16.3      2          0      4,281
 r07    rtsa_top         sign-off        +31.2     0         +9.2       7          0      4,396.6
+r09    rtsa_channel     GDS, twice      +14.1     0         -          -          0      -
+r10    both             GDS             +19.0     0         +13.3      -          0      4,278 / 4,471
+r11    both             sign-off        +41.4 /   0         +14.7 /    -          0      4,278.2 / 4,471.0
+                                        +26.2               +12.4
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -28,4 +32,7 @@ clock tree, with ideal clocks.
 r04 gives the flow's figures after the tree and its repair, with estimated
 wires. r05 gives extracted figures of the routed top on the partition's
 routed views, each corner timed alone, and r06 and r07 the sign-off
-command's figures on the final layouts.
+command's figures on the final layouts. r09 gives the flow's own slack of
+the twice-built partition, r10 the flat figures of the project's checks,
+and r11 the sign-off command's figures of the clean run (partition / top).
+r08 is a record of verification and has no row.

@@ -1,29 +1,29 @@
 name,figure,value
 rtsa_channel,bench_transform_cycles,5623
-rtsa_channel,cell_area_um2,4281.33
+rtsa_channel,cell_area_um2,4278.18
 rtsa_channel,core_area_um2,12562.3
 rtsa_channel,die_area_um2,12672.5
 rtsa_channel,excepted_endpoints,135
 rtsa_channel,exceptions,11
-rtsa_channel,hold_slack_ns,0.014467
+rtsa_channel,hold_slack_ns,0.014748
 rtsa_channel,max_delays_ns,1
 rtsa_channel,period_ns,1
-rtsa_channel,power_mw,35.578
-rtsa_channel,setup_slack_ns,0.027063
+rtsa_channel,power_mw,35.8114
+rtsa_channel,setup_slack_ns,0.041413
 rtsa_channel,synth_cells,25375
-rtsa_channel,timed_endpoints,21038
-rtsa_channel,wire_length_um,214834
+rtsa_channel,timed_endpoints,21042
+rtsa_channel,wire_length_um,216146
 rtsa_top,bench_transform_cycles,5623
-rtsa_top,cell_area_um2,4396.56
+rtsa_top,cell_area_um2,4471.02
 rtsa_top,core_area_um2,105352
 rtsa_top,die_area_um2,105352
 rtsa_top,excepted_endpoints,415
 rtsa_top,exceptions,15
-rtsa_top,hold_slack_ns,0.009225
+rtsa_top,hold_slack_ns,0.012366
 rtsa_top,max_delays_ns,1
 rtsa_top,period_ns,1
-rtsa_top,power_mw,217.177
-rtsa_top,setup_slack_ns,0.031161
+rtsa_top,power_mw,217.868
+rtsa_top,setup_slack_ns,0.026242
 rtsa_top,synth_cells,23752
 rtsa_top,timed_endpoints,27403
-rtsa_top,wire_length_um,440643
+rtsa_top,wire_length_um,447679
