@@ -117,6 +117,62 @@ gds-top: route-top
 	  echo "rtsa_top final: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds")
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The top's own abstract, its Liberty with the partitions as cells and its
+# SPEF, one layout session for each corner. The step fails when the
+# abstract has a pin off the die edge, supply pins beyond M8 and M9, or an
+# M1 to M7 obstruction in the PLL keep-out.
+TOP_OWN_VIEWS  := $(TOP_BUILD)/top_views
+TOP_CORNERS    := SS TT FF
+TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) flow/scripts/top_views.tcl \
+  scripts/check_abstract_lef.py $(foreach corner,$(TOP_CORNERS),$(TOP_CHANNEL_VIEWS)/rtsa_channel_$(corner).lib)
+
+define top_view
+VIEW_CORNER=$1 VIEW_DIR=$(TOP_OWN_VIEWS) TOP_DB=$(TOP_RESULTS)/6_final.odb \
+CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) TOP_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
+$(LAYOUT) -threads $(THREADS) -exit flow/scripts/top_views.tcl > $(TOP_OWN_VIEWS)/views_$1.log 2>&1
+endef
+
+.PHONY: views-top
+views-top: gds-top $(TOP_VIEW_TARGET)
+	$(call if_changed,$(TOP_BUILD)/stamps/views-top.sha,$(TOP_VIEW_INPUTS),\
+	  rm -rf $(TOP_OWN_VIEWS) && mkdir -p $(TOP_OWN_VIEWS) && \
+	  for corner in $(TOP_CORNERS); do \
+	    $(call top_view,$$corner) || { tail -20 $(TOP_OWN_VIEWS)/views_$$corner.log; exit 1; }; \
+	  done && \
+	  { $(PYTHON) scripts/check_abstract_lef.py --lef $(TOP_OWN_VIEWS)/rtsa_top.lef --macro rtsa_top \
+	      > $(TOP_OWN_VIEWS)/abstract_check.log; status=$$?; \
+	    cat $(TOP_OWN_VIEWS)/abstract_check.log; test $$status -eq 0; } && \
+	  echo "rtsa_top views: $(TOP_OWN_VIEWS)")
+
+# The top's Liberty against the routed top at each corner: both take the
+# same port constraints, and the log gives the largest difference of a
+# port-to-register arc.
+TOP_MODEL_LOG := $(TOP_OWN_VIEWS)/model_compare.log
+MODEL_COMPARE  = $(PYTHON) scripts/compare_top_model.py
+
+define model_arcs
+ARC_VIEW=$1 ARC_CORNER=$2 ARC_TABLE=$(TOP_OWN_VIEWS)/arcs_$1_$2.txt FLOW_HOME=$(FLOW_HOME) \
+TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_OWN_VIEWS)/rtsa_top_$2.spef \
+TOP_LIB=$(TOP_OWN_VIEWS)/rtsa_top_$2.lib TOP_SHELL=$(TOP_OWN_VIEWS)/rtsa_top_shell.v \
+CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) \
+$(LAYOUT) -threads $(THREADS) -exit flow/scripts/top_model_arcs.tcl > $(TOP_OWN_VIEWS)/arcs_$1_$2.log 2>&1
+endef
+
+.PHONY: compare-top-model
+compare-top-model: views-top
+	@$(MODEL_COMPARE) shell --netlist $(TOP_RESULTS)/6_final.v --out $(TOP_OWN_VIEWS)/rtsa_top_shell.v
+	@rm -f $(TOP_OWN_VIEWS)/arcs_* $(TOP_MODEL_LOG)
+	@for corner in $(TOP_CORNERS); do \
+	  $(call model_arcs,layout,$$corner) || { tail -5 $(TOP_OWN_VIEWS)/arcs_layout_$$corner.log; exit 1; }; \
+	  $(call model_arcs,model,$$corner) || { tail -5 $(TOP_OWN_VIEWS)/arcs_model_$$corner.log; exit 1; }; \
+	  $(MODEL_COMPARE) compare --corner $$corner --layout $(TOP_OWN_VIEWS)/arcs_layout_$$corner.txt \
+	    --model $(TOP_OWN_VIEWS)/arcs_model_$$corner.txt >> $(TOP_MODEL_LOG) || exit 1; \
+	done
+	@cat $(TOP_MODEL_LOG)
+
+# ------------------------------------------------------------------------------
 # Routed checks
 # ------------------------------------------------------------------------------
 # Scan shift timing (hold at FF, setup at SS) and the clock arrivals of each
