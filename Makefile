@@ -7,6 +7,7 @@
 
 include tools/flow.mk
 include tools/top_flow.mk
+include tools/handoff.mk
 include tools/equiv.mk
 include mk/ci.mk
 include mk/checks.mk
@@ -15,20 +16,32 @@ include mk/checks.mk
 # Hand-off views
 # ------------------------------------------------------------------------------
 # The default goal rebuilds both levels to GDS and gathers what chip
-# integration takes: GDS, the partition's LEF and Liberty, netlists, SPEF and
-# the SDC of both modes.
+# integration takes for each: GDS, LEF, Liberty and SPEF at every corner,
+# the final netlist, the SDC of both modes at every corner, and the hold
+# buffer report. A hold buffer budget that is exceeded shows in the report
+# and fails only the checks.
 HANDOFF := build/handoff
 
+# $(call hold_report,LEVEL,NETLIST,SDC,MODULE_OPTIONS)
+define hold_report
+$(HOLD_CHECK) --level $1 --netlist $2 --sdc $3 $4 --report $(HANDOFF)/$1/$1.hold_buffers.rpt > /dev/null; \
+verdict=$$(grep "hold buffer area" $(HANDOFF)/$1/$1.hold_buffers.rpt) \
+  || { cat $(HANDOFF)/$1/$1.hold_buffers.rpt; false; } && echo "$1: $$verdict"
+endef
+
 .PHONY: handoff
-handoff: gds-channel views-channel gds-top
+handoff: gds-channel views-channel handoff-sdc-channel gds-top views-top handoff-sdc-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtsa_channel $(HANDOFF)/rtsa_top
 	cp $(CHANNEL_VIEWS)/rtsa_channel.gds $(CHANNEL_VIEWS)/rtsa_channel.lef \
-	   $(CHANNEL_VIEWS)/rtsa_channel.v $(CHANNEL_VIEWS)/rtsa_channel_*.lib \
-	   $(CHANNEL_VIEWS)/rtsa_channel_*.spef constraints/rtsa_channel.*.sdc $(HANDOFF)/rtsa_channel/
+	   $(CHANNEL_VIEWS)/rtsa_channel_*.lib $(CHANNEL_VIEWS)/rtsa_channel_*.spef \
+	   $(CHANNEL_SDC_OUT)/*.sdc $(HANDOFF)/rtsa_channel/
+	cp $(CHANNEL_FINAL_NETLIST) $(HANDOFF)/rtsa_channel/rtsa_channel.v
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rtsa_top/rtsa_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rtsa_top/rtsa_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rtsa_top/rtsa_top.spef
-	cp constraints/rtsa_top.*.sdc $(HANDOFF)/rtsa_top/
+	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/rtsa_top/rtsa_top.v
+	cp $(TOP_OWN_VIEWS)/rtsa_top.lef $(TOP_OWN_VIEWS)/rtsa_top_*.lib $(TOP_OWN_VIEWS)/rtsa_top_*.spef \
+	   $(TOP_SDC_OUT)/*.sdc $(HANDOFF)/rtsa_top/
+	@$(call hold_report,rtsa_channel,$(CHANNEL_FINAL_NETLIST),$(CHANNEL_SDC))
+	@$(call hold_report,rtsa_top,$(TOP_FINAL_NETLIST),$(TOP_SDC),--module $(CHANNEL_FINAL_NETLIST))
 	@echo "hand-off views in $(HANDOFF)"
 
 # ------------------------------------------------------------------------------
@@ -61,6 +74,8 @@ signoff: handoff
 # route-channel   partition routed             route-top      top routed
 # gds-channel     partition GDS                gds-top        top GDS
 # views-channel   partition LEF, Liberty, SPEF for the top
+# views-top       top LEF, Liberty, SPEF       compare-top-model  its Liberty against its layout
+# handoff-sdc-channel handoff-sdc-top          hand-off SDC, checked
 # equiv-channel   placed partition proved against the RTL (also equiv-top)
 # checks          the project's own checks     checks-bad     their failing cases
 # picture-channel picture-top                  layout pictures

@@ -30,11 +30,11 @@ TOP_FINAL_SPEF        ?= $(TOP_RESULTS)/6_final.spef
 CHECK_TARGETS = check-hold-buffers-channel check-hold-buffers-top \
   check-vt-share-channel check-vt-share-top check-gate-latency check-reset check-reset-netlist \
   check-flat-timing check-clock-tree check-clock-slew \
-  check-scan-shift-channel check-scan-shift-top
+  check-scan-shift-channel check-scan-shift-top check-abstract-top
 
 BAD_TARGETS = check-hold-buffers-bad check-vt-share-bad check-gate-latency-bad \
   check-reset-bad check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad \
-  check-scan-shift-bad
+  check-scan-shift-bad check-abstract-bad
 
 checks:
 	@failed=""; \
@@ -87,6 +87,22 @@ check-hold-buffers-bad:
 	@sed -n 's/^ \{6\}\(crossing\|sram pin\|scan\|partition\|port\|other\) \+\([0-9]\+\) .*/\1 \2/p' \
 	  $(CHECKS_OUT)/bad/hold_buffers_over.log | cmp -s - $(HOLD_BAD)/expected.txt \
 	  || { echo "hold_buffers_over: rows differ from $(HOLD_BAD)/expected.txt"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Top abstract
+# ------------------------------------------------------------------------------
+ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract_lef.py --macro rtsa_top
+
+.PHONY: check-abstract-top check-abstract-bad
+check-abstract-top:
+	$(ABSTRACT_CHECK) --lef $(TOP_OWN_VIEWS)/rtsa_top.lef
+
+# An M4 obstruction reaches into the PLL keep-out, and nothing else is wrong.
+check-abstract-bad:
+	$(call expect_failure,abstract_keepout,^FAIL  keep-out +1 M4 obstructions inside,\
+	  $(ABSTRACT_CHECK) --lef tests/cases/abstract_keepout/rtsa_top.lef)
+	@test $$(grep -c "^FAIL" $(CHECKS_OUT)/bad/abstract_keepout.log) -eq 1 \
+	  || { echo "abstract_keepout: more than the keep-out failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # SLVT share

@@ -137,10 +137,21 @@ def main():
                         help="netlist of a hardened partition instantiated in this level")
     parser.add_argument("--pattern", default="hold*", help="instance names of the hold repair's buffers")
     parser.add_argument("--budget", type=float, help="percent of standard-cell area")
+    parser.add_argument("--report", help="also write the lines printed to this file")
     args = parser.parse_args()
     budget = args.budget if args.budget is not None else BUDGET_PCT[args.level]
 
-    print(f"{args.level}: {args.netlist}")
+    lines = []
+    status = measure(args, budget, lines)
+    for line in lines:
+        print(line)
+    if args.report:
+        Path(args.report).write_text("\n".join(lines) + "\n")
+    return status
+
+
+def measure(args, budget, lines):
+    lines.append(f"{args.level}: hold buffers by {sys.argv[0]} from {' and '.join([args.netlist, *args.module])}")
     try:
         modules = netlist.read_verilog([args.netlist, *args.module])
         if args.level not in modules:
@@ -149,15 +160,17 @@ def main():
         level = netlist.Level(modules[args.level], netlist.kit_masters(), submodules)
         clocks = netlist.Clocks(level, args.sdc)
     except netlist.Unreadable as error:
-        print(f"FAIL  inputs                 {error}")
+        lines.append(f"FAIL  inputs                 {error}")
         return 1
 
     cell_area = 0.0
+    cell_count = 0
     buffers = []
     for name, instance, master in level.cells():
         if master.physical or master.block:
             continue
         cell_area += master.area
+        cell_count += 1
         if fnmatch.fnmatchcase(name, args.pattern):
             buffers.append((name, master))
 
@@ -175,19 +188,21 @@ def main():
 
     total = sum(area.values())
     share = 100 * total / cell_area if cell_area else 0.0
-    print(f"INFO  standard cells         {cell_area:.1f} um2 in {sum(1 for _, _, m in level.cells() if not (m.physical or m.block))} cells")
-    print(f"INFO  hold buffers           {len(buffers)} matching '{args.pattern}': "
-          + ", ".join(f"{number} {name}" for name, number in masters.most_common()))
-    print()
-    print(f"      {'where':<12} {'buffers':>8} {'um2':>9} {'% cells':>8}")
+    lines.append(f"INFO  standard cells         {cell_area:.1f} um2 in {cell_count} cells")
+    lines.append(f"INFO  hold buffers           {len(buffers)} matching '{args.pattern}': "
+                 + ", ".join(f"{number} {name}" for name, number in masters.most_common()))
+    lines.append("")
+    lines.append(f"      {'where':<12} {'buffers':>8} {'um2':>9} {'% cells':>8}")
     for kind in CLASSES:
-        print(f"      {kind:<12} {count[kind]:>8} {area[kind]:>9.2f} {100 * area[kind] / cell_area:>8.2f}")
-    print(f"      {'total':<12} {len(buffers):>8} {total:>9.2f} {share:>8.2f}")
-    print()
+        lines.append(f"      {kind:<12} {count[kind]:>8} {area[kind]:>9.2f} {100 * area[kind] / cell_area:>8.2f}")
+    lines.append(f"      {'total':<12} {len(buffers):>8} {total:>9.2f} {share:>8.2f}")
+    lines.append("")
+    lines.append("NOTE  top-partition paths    the top's report counts only buffers in the top's netlist and "
+                 "the partition's only buffers inside it, so each buffer is counted once")
 
     passed = share <= budget
-    print(f"{'PASS' if passed else 'FAIL'}  hold buffer area       {share:.2f}% of standard-cell area "
-          f"({total:.1f} of {cell_area:.1f} um2), budget {budget:g}%")
+    lines.append(f"{'PASS' if passed else 'FAIL'}  hold buffer area       {share:.2f}% of standard-cell area "
+                 f"({total:.1f} of {cell_area:.1f} um2), budget {budget:g}%")
     return 0 if passed else 1
 
 
