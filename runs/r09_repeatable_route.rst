@@ -18,17 +18,17 @@ GDS at the same time with make THREADS=8 gds-channel. Each build took 2 min
 2 s of wall time (3 min 56 s of CPU). The stage databases, the final DEF and
 the final GDS were compared by hash.
 
-================================  ==============  ==============
-file                              build A         build B
-================================  ==============  ==============
-2_floorplan.odb (SHA-1, 12)       4a64a9b3d9c5    4a64a9b3d9c5
-3_place.odb                       9153198cb77f    9153198cb77f
-4_cts.odb                         465bdb66fa73    465bdb66fa73
-5_1_grt.odb                       6fd5437e0ad4    6fd5437e0ad4
-5_2_route.odb                     40e38477b52b    40e38477b52b
+================================  ================  ================
+file                              build A           build B
+================================  ================  ================
+2_floorplan.odb (SHA-1, 12)       4a64a9b3d9c5      4a64a9b3d9c5
+3_place.odb                       9153198cb77f      9153198cb77f
+4_cts.odb                         465bdb66fa73      465bdb66fa73
+5_1_grt.odb                       6fd5437e0ad4      6fd5437e0ad4
+5_2_route.odb                     40e38477b52b      40e38477b52b
 6_final.def (SHA-256, 16)         821a154f17bef386  821a154f17bef386
 6_final.gds (SHA-256, 16)         7066c180535206b8  7066c180535206b8
-================================  ==============  ==============
+================================  ================  ================
 
 Both builds ended with equal files at every stage, and their final DEF also
 equals the one of the working-copy layout signed off in r06. The flow pins
