@@ -77,17 +77,17 @@ skew is under 80 ps. Setup and hold on the clk_core to clk_fab paths stay
 closed (the worst clk_fab setup slack is over 200 ps).
 
 The top's hold buffers rose by 1,210, and stay within the 10% budget. The
-old layout was rebuilt at commit 4f68cb7 and compared chain by chain. Most
-of the rise is on two kinds of path. The lane shift of the grid engines
-(lane1 to lane0, between two sibling gated subtrees) took hold buffers on
-109 lane registers of u_grid0 against 27 before, and the grid engines' scan
-links rose from 313 to 480 chains. Both lie between gated subtrees of the
-top's own tree, whose placement changed with the partition's new timing
-views. The rbp edge registers of the grid engines took more as well, since
-the partition's rbpower output registers now launch about 60 ps earlier.
-The readout's scan links, 762 chains before and 799 after, are the largest
-single group at both. Holding the grid's sibling gated subtrees closer
-together is open.
+old layout was rebuilt at commit 4f68cb7 and its hold buffers were compared
+with the new ones by the register that each chain of buffers feeds. Most of
+the rise is on three kinds of path. The lane shift of the grid engines
+(lane1 to lane0) took hold buffers on 109 lane registers of u_grid0 against
+27 before, the grid engines' scan links rose from 313 chains to 480, and the
+grid engines' rbp edge registers took more, since the partition's rbpower
+output registers now launch about 60 ps earlier. The readout's scan links,
+762 chains before and 799 after, are the largest group at both. The sixteen
+lane gates of u_grid0 deliver the clock at 161.4 to 169.6 ps at FF, so skew
+between the sibling gated subtrees does not explain the rise on the lane
+shift, and its cause was not found. It is open.
 
 Three other top configurations were built and checked on the same
 partition to judge the tap and the line, with the results below (SS skew and
