@@ -78,9 +78,9 @@
       "+test=tdd_gap +case=tdd_gap",
       "+test=resets +seed=11 +verilator+rand+reset+2",
       "+test=readout_reset +seed=5 +verilator+rand+reset+2",
-      "+test=cfg_reset_pending +seed=7",
       "+test=grid_init +seed=9 +verilator+rand+reset+2",
-      "+test=sample_reset +seed=13"
+      "+test=sample_reset +seed=13",
+      "+test=races +seed=17"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_chan0"

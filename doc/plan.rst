@@ -344,9 +344,10 @@ result for k = 0 can differ from u - v by one LSB.
 In each pair of cycles the transform reads one word from each bank of the half
 and writes both back, which is two butterflies, one per lane pair. This gives
 one butterfly per cycle with one complex multiplier and one twiddle read per
-cycle. The writes of a stage finish before the next stage reads, a drain of at
-most 16 cycles. The transform holds the table as it was at its start (section
-12.2 of the Crosswind-RTSA interface).
+cycle. The writes of a stage finish before the next stage reads, a drain of 9
+cycles, so a stage takes 521 cycles. The transform holds the table as it was
+at its start (section 12.2 of the Crosswind-RTSA interface). The cycles of a
+whole transform are counted in section 13.6.
 
 ------------------
 6 Power pass
@@ -527,10 +528,17 @@ path inside a partition is budgeted with one gate level. Every gate takes
 scan_en on SE, so that shift clocks every flop.
 
 The crossings are few and fixed. Samples cross from clk_smp to clk_core through
-the Gray-pointer FIFO. Register requests cross between clk_cfg and clk_core as
-a four-phase level handshake, each level through a sync_bit, with address and
-data held stable while the request is high. clk_core and clk_fab are related
-and timed as synchronous clocks.
+the Gray-pointer FIFO of 8 entries. Its core side takes an entry in every
+clk_core cycle in which the synchronized write pointer shows one, and its write
+side sees the read pointer two clk_smp cycles late, so the write side never
+counts more than three entries in use. The full flag needs 8 and can rise only
+if clk_core stops, or runs slower than clk_smp, while samples arrive. A sample
+that arrives while the FIFO is full is not written and not counted, so the
+sample count and every window position then lag the link by the dropped
+samples until the next sample or core reset. Register requests cross between
+clk_cfg and clk_core as a four-phase level handshake, each level through a
+sync_bit, with address and data held stable while the request is high.
+clk_core and clk_fab are related and timed as synchronous clocks.
 
 -----------
 10 Resets
@@ -900,20 +908,225 @@ partition's input flop, the sequencer), against a limit of 4.
 13.6 Transform cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The work per window is given in the following table.
+The work per window is given in the following table. Every line is a fixed
+number of cycles.
 
 =======================================  =============
 step                                     cycles
 =======================================  =============
 10 stages of 512 butterflies             5,120
-10 drains of at most 16 cycles           160
-power pass                               at most 800
-total                                    6,080
+10 drains of 9 cycles                    90
+power pass, 66 RBs 6 cycles apart        396
+start and pipelines                      17
+total                                    5,623
 =======================================  =============
 
-The total of about 6,100 cycles leaves 920 cycles (13%) under the 7,000-cycle
-requirement. The hard limit is the reuse of the half. Window k+2 opens in the
-same half Delta(s_k) + e_k - (1024 + T) samples after window k closes, which
-is 1,072 samples or 8,720 cycles at T = 96. At T = 128 with the most negative
+A transform starts 5 cycles after its window's last ring write, and its RB 65
+is driven on rbp\_ 5,618 cycles after that. CYCLES (Crosswind-RTSA interface,
+section 11) therefore reads exactly 5,623 for a window whose transform starts
+at its close, which leaves 1,377 cycles (19.7%) under the 7,000-cycle
+requirement.
+
+A transform that cannot start at once counts its wait as well. When the other
+half's transform still runs, it starts in the cycle after that transform's
+RB 65 is driven. When a twiddle register access is granted in the cycle in
+which it would start, it starts one cycle later. CYCLES is then 5,623 plus the
+wait. Windows placed by the recursion of section 3.4 never wait, because each
+closes about 1,096 samples (8,919 cycles) after the one before it. A wait
+needs a start count that places a window less than about 690 samples after
+the start of an open one (section 14.3).
+
+The hard limit is the reuse of the half. Window k+2 opens in the same half
+Delta(s_k) + e_k - (1024 + T) samples after window k closes, which is 1,072
+samples or 8,720 cycles at T = 96. At T = 128 with the most negative
 correction of H = 16 it is 1,032 samples (8,398 cycles), still above the
 requirement.
+
+----------------
+14 Verification
+----------------
+
+14.1 Testbench
+~~~~~~~~~~~~~~
+
+The testbench (tb/rtsa_tb.sv) drives rtsa_top at its ports only, so every
+check below is made from the ports. It runs the cases of the reference model
+and directed tests, whose results it checks against rules of this
+specification computed in the testbench. The runs are listed in tb/runs.txt
+and, with the same arguments, in the sign-off command's bench list, which
+allows 12 runs and 40 s for all of them together. The runs are given in the
+following table.
+
+==================  ==========================================================
+run                 shows
+==================  ==========================================================
+workload            model case, sustained load on four channels, the
+                    transform_cycles figure
+dr1_step, pullin    model cases, timing steps and pull-in, lock
+fullscale,          model cases, full-scale tones, loaded and empty RBs,
+dynamic_range       saturation
+ssb_start, tdd_gap  model cases, start near a period boundary, silent windows
+resets              each reset alone and all together at minimum length, scan
+                    shift, rst_cfg_n with a twiddle read pending
+readout_reset       core reset during a stalled readout
+grid_init           grid initialization, readout commands, register decode
+sample_reset        a sample link reset in mid-stream
+races               requests that meet (section 14.2)
+==================  ==========================================================
+
+14.2 Timing rules checked at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run races checks the rules below. In it, channels 0 and 1 get the same
+samples on sample clocks of the same phase, so that their partitions run
+alike to the cycle.
+
+==============================  ==============================================
+rule                            check
+==============================  ==============================================
+an update racing a              Channel 0's readout with clear-on-read is held
+clear-on-read readout is        by axis_tready so that each row of five
+counted once (interface 12.1)   windows is read while its RB powers arrive.
+                                The sum and the max-hold code of every entry,
+                                over all readouts of channel 0, must equal
+                                channel 1's entry, which no readout met. The
+                                reads met the updates at every offset from -6
+                                to +6 cycles.
+gate_valid within 64 cycles     Two SSB messages renumber a window of
+of sym_valid (interface 7)      channel 2. The first reaches the gate just
+                                after sym_valid and may be taken. The second
+                                reaches it 62 cycles after sym_valid, which a
+                                decision that replies within 64 cycles has
+                                passed, and must not be taken.
+CYCLES (section 13.6)           Exactly 5,623 for each window of channels 0
+                                and 1 after a clear at its close, on both
+                                halves, and after a clear 2 to 4 cycles ahead
+                                of the cycle in which RB 65 enters the count.
+                                5,623 plus the wait, known to one cycle from
+                                the sample clock, for a window of channel 3
+                                that a start count has placed 684 samples
+                                after the start of an open one.
+==============================  ==============================================
+
+The testbench sees neither sym_valid nor gate_valid. It probes the moment of
+the gate's decision (interface 12.3), so a reply held back after a decision
+that was made in time is seen by no port until it misses the window's close.
+The testbench places its requests with the latencies of the frozen RTL given
+in the following table, measured once with an instrumented copy of the
+testbench.
+
+==========================================================  ======
+latency                                                     cycles
+==========================================================  ======
+first sample of a window on smp_iq to sym_valid             20
+SSB message driven to its use by the gate                   3
+gate decision to gate_valid                                 2
+last sample of a window on smp_iq to its first grid update  5,272
+cfg_req rising to a partition register write                15
+last sample of a window on smp_iq to RB 65 entering CYCLES  5,657
+==========================================================  ======
+
+14.3 Findings
+~~~~~~~~~~~~~
+
+The findings that stay open are listed in the following table.
+
+==============================  ==============================================
+finding                         state
+==============================  ==============================================
+SSB messages during a gate      Each message for a channel that reaches the
+decision delay its reply        gate while it decides restarts the decision,
+                                which takes 23 cycles. One restart keeps
+                                gate_valid within 52 cycles of sym_valid, and
+                                messages at least 24 cycles apart never cause
+                                two. Four messages 20 cycles apart gave
+                                gate_valid 88 cycles after sym_valid. The
+                                interface states the bound without a
+                                condition. Open: a minimum spacing of SSB
+                                messages for one channel, or a looser bound,
+                                must be stated.
+a waiting transform can miss    A window that closes while the other half's
+the 7,000-cycle requirement     transform runs waits for it (section 13.6).
+                                Its last RB power leaves 5,623 cycles plus the
+                                wait after its close, more than the 7,000 of
+                                interface section 8 once the wait passes
+                                1,377 cycles, that is for a window placed less
+                                than about 520 samples after the start of an
+                                open one. Only a start count places windows
+                                so. A window placed 300 samples behind gave
+                                8,801 cycles. Open: the requirement needs an
+                                exception, or the design an answer.
+sample FIFO full flag           It cannot rise under the clocking of section
+                                9, so no run shows what the partition does
+                                when it is full.
+partition mutant: report[0]     Reachable, not tested. A window that is not
+stuck at 0 for event_measured   opened in slot 0 then runs the lane search,
+                                so STATUS[15:8] turns 0 about 28 cycles later.
+                                A STATUS read in that time, after CTRL.run
+                                falls while the channel corrects, shows it.
+partition mutant: bit 0 of      Not decided. It needs a window of chain 1
+event_measured cleared by each  that is not opened to end while a closed
+report of a window that is not  window of chain 0 waits for the tracker.
+opened                          Windows of one placement end about 1,096
+                                samples apart, so only a start count with a
+                                WINDOW change between two windows could bring
+                                that about.
+scan in the testbench           The testbench checks only that scan_out is
+                                known. The chains are shifted by the
+                                project's scan check on the final netlists.
+==============================  ==============================================
+
+14.4 Mutants that no input reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant draws leave the survivors below, which no input
+at the ports can reveal. Each is listed with its reason.
+
+=========================================  ===================================
+survivor (level, place)                    reason
+=========================================  ===================================
+top, rst_clk: core_reset_seen stuck at 1   It clears the clk_fab divider,
+                                           whose phase shows at no port.
+top, smp_if of channel 2: scan_en stuck    The entry is then clocked in every
+at 1 on a FIFO entry's clock gate          cycle, but the core side reads it
+                                           before it is written again.
+top, smp_if: synchronized read pointer     It feeds only the full flag, which
+bit 1 inverted                             it would raise at 5 or 7 entries in
+                                           use. The write side never counts
+                                           more than 3 (section 9).
+top, rst_clk: clk_fab mux select stuck     It shows only in test mode, which
+at 0                                       no function uses.
+top, fft: start stuck at 1 for the         The exponent is read only at done.
+exponent
+top, grid 3: lane select of write1 stuck   Slot 1 of the row collector takes
+at 1                                       a power only while slot 0 still
+                                           waits for its write. A channel's
+                                           RB powers are at least 6 cycles
+                                           apart and an update waits for at
+                                           most one readout pair, so slot 1
+                                           stays empty.
+partition, tracker: held_symbol[3] stuck   Symbol 54 has bit 3 clear, and
+at 0 in the compare with 54                symbols over 55 do not occur.
+partition, window_placer: symbol == 0      At symbol 0 the offset is always
+stuck at 0 in the next offset              100 - T/2, so offset + 1096 equals
+                                           1196 - T/2 and both arms agree.
+partition, capture: product step 5         result_imag then takes the same
+taken as the last step for result_imag     job's value one cycle early, and it
+                                           is used only with result_valid.
+partition, capture: slot_last inverted     A window that is not opened then
+for event_start                            writes its own start into its
+                                           chain's event from its first sample
+                                           on, the same value. No event of its
+                                           chain waits for the tracker
+                                           meanwhile, except that of a window
+                                           left behind by a placement, which
+                                           places nothing.
+partition, sequencer: newest_valid stuck   Only a gate reply that arrives
+at 1                                       after a sample reset, for a window
+                                           opened just before it, is then
+                                           taken into half 0. The next window
+                                           opens in half 0 and clears it
+                                           before any close reads it, and no
+                                           window opens while a closed one
+                                           waits for the transform.
+=========================================  ===================================

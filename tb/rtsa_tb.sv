@@ -20,7 +20,7 @@ module rtsa_tb;
   localparam int SAMPLE_DEPTH      = 1 << 19;
   localparam int BEATS_PER_CHANNEL = 1008;
   localparam int GRID_INIT_CYCLES  = 256;
-  localparam int TRANSFORM_LIMIT   = 7000;
+  localparam int TRANSFORM_CYCLES  = 5623;
 
   // Synchronous resets reach the flops a few cycles after the pin, so the
   // monitors allow this many clk_core cycles before they expect reset outputs.
@@ -217,6 +217,9 @@ module rtsa_tb;
   // ===========================================================================
   // Clocks
   // ===========================================================================
+  // phase of each sample clock, ns
+  real smp_phase [4] = '{0.7, 2.6, 4.9, 6.8};
+
   task automatic start_clocks();
     fork
       forever #(core_period / 2.0) clk_core = ~clk_core;
@@ -229,19 +232,19 @@ module rtsa_tb;
         forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
       end
       begin
-        #0.7;
+        #(smp_phase[0]);
         forever #(SMP_PERIOD_NS / 2.0) clk_smp[0] = ~clk_smp[0];
       end
       begin
-        #2.6;
+        #(smp_phase[1]);
         forever #(SMP_PERIOD_NS / 2.0) clk_smp[1] = ~clk_smp[1];
       end
       begin
-        #4.9;
+        #(smp_phase[2]);
         forever #(SMP_PERIOD_NS / 2.0) clk_smp[2] = ~clk_smp[2];
       end
       begin
-        #6.8;
+        #(smp_phase[3]);
         forever #(SMP_PERIOD_NS / 2.0) clk_smp[3] = ~clk_smp[3];
       end
     join_none
@@ -249,6 +252,16 @@ module rtsa_tb;
 
   task automatic core_cycles(input int count);
     repeat (count) @(negedge clk_core);
+  endtask
+
+  int unsigned core_cycle = 0;
+
+  always @(posedge clk_core) core_cycle++;
+
+  task automatic wait_cycle(input int unsigned cycle);
+    while (int'(cycle - core_cycle) > 0) begin
+      @(negedge clk_core);
+    end
   endtask
 
   // ===========================================================================
@@ -340,6 +353,10 @@ module rtsa_tb;
   for (genvar c = 0; c < 4; c++) begin : stream
     logic [31:0] memory [0:SAMPLE_DEPTH-1];
     logic [31:0] noise_state = 32'h1357_9bdf + 32'(c);
+
+    task automatic seed_noise(input logic [31:0] state);
+      noise_state = state;
+    endtask
 
     function automatic logic [31:0] noise_sample();
       noise_state ^= noise_state << 13;
@@ -538,6 +555,7 @@ module rtsa_tb;
   int           beats_outstanding = 0;
   int           beats_seen        = 0;
   int           tready_mode       = 2;
+  int           tready_credit     = 0;
   realtime      first_beat_time   = 0.0;
   bit           hold_pending      = 1'b0;
   logic [127:0] hold_data         = 128'd0;
@@ -551,6 +569,7 @@ module rtsa_tb;
     case (tready_mode)
       0:       axis_tready = 1'b0;
       1:       axis_tready = 1'b1;
+      3:       axis_tready = tready_credit > 0;
       default: axis_tready = random_range(0, 99) >= stall_percent;
     endcase
 
@@ -586,6 +605,9 @@ module rtsa_tb;
         end
         beats_seen++;
         beat_queue.push_back({axis_tlast, axis_tdata});
+        if (tready_mode == 3) begin
+          tready_credit--;
+        end
       end
 
       hold_pending = axis_tvalid === 1'b1 && !axis_tready;
@@ -921,17 +943,20 @@ module rtsa_tb;
     end
   endtask
 
+  // Every transform of the cases starts at its window's close, so CYCLES
+  // holds exactly TRANSFORM_CYCLES once a window has been transformed.
   task automatic check_transform_cycles(input bit report);
     logic [31:0] value;
     int          largest;
     largest = 0;
     for (int c = 0; c < 4; c++) begin
       cfg_read(channel_register(c, CH_CYCLES), value);
-      if (int'(value[15:0]) > largest) begin
-        largest = int'(value[15:0]);
+      if (int'(value) > largest) begin
+        largest = int'(value);
       end
-      if (value[15:0] > TRANSFORM_LIMIT) begin
-        fail($sformatf("channel %0d CYCLES is %0d, above %0d", c, value[15:0], TRANSFORM_LIMIT));
+      if (value !== 32'd0 && value !== 32'(TRANSFORM_CYCLES)) begin
+        fail($sformatf("channel %0d CYCLES is %0d, expected %0d (or 0 before the first transform)", c, value,
+                       TRANSFORM_CYCLES));
       end
     end
     if (report) begin
@@ -1621,6 +1646,357 @@ module rtsa_tb;
   endtask
 
   // ===========================================================================
+  // Test: requests that meet
+  // ===========================================================================
+  // Channels 0 and 1 get the same samples on sample clocks of the same phase,
+  // so their partitions run cycle for cycle alike. Channel 0's rows are read
+  // out while its RB powers arrive, and channel 1 keeps the plain result.
+  localparam int TAPER           = 96;
+  localparam int ROWS_PER_SYMBOL = 9;
+  localparam int ENTRIES         = 2 * 252 * 8;
+  localparam int POWER_SPACING   = 6;
+
+  // The readout holds four rows in its buffer, so taking the first beat of
+  // row r lets it read row r + 4. Measured on the frozen RTL: the first grid
+  // update of a window comes GRID_LATENCY cycles after its last sample is
+  // driven, and a row is read READ_LATENCY cycles after the credit for that
+  // beat is given.
+  localparam int ROWS_AHEAD    = 4;
+  localparam int GRID_LATENCY  = 5272;
+  localparam int READ_LATENCY  = 5;
+
+  logic [31:0] race_period;
+  logic [31:0] gate_period;
+  logic [31:0] queue_period;
+  int unsigned race_sum  [3][ENTRIES];
+  logic [9:0]  race_code [3][ENTRIES];
+  semaphore    cfg_lock = new(1);
+
+  function automatic logic [31:0] window_start(input logic [31:0] period, input int symbol);
+    int offset;
+    offset = (symbol == 0) ? 64 : 1160 + (symbol - 1) * 1096;
+    return period + 32'(offset + 36 - TAPER / 2);
+  endfunction
+
+  function automatic logic [31:0] window_last(input logic [31:0] period, input int symbol);
+    return window_start(period, symbol) + 32'(1024 + TAPER - 1);
+  endfunction
+
+  // returns as sample number is driven on smp_iq
+  task automatic wait_sample(input int channel, input logic [31:0] number);
+    wait (stream_sent[channel] > number);
+  endtask
+
+  task automatic shared_write(input logic [15:0] address, input logic [31:0] data);
+    cfg_lock.get(1);
+    cfg_write(address, data);
+    cfg_lock.put(1);
+  endtask
+
+  task automatic shared_read(input logic [15:0] address, output logic [31:0] data);
+    cfg_lock.get(1);
+    cfg_read(address, data);
+    cfg_lock.put(1);
+  endtask
+
+  // beats of one readout into the sums, channel by channel
+  task automatic collect_readout(input logic [3:0] mask, input string what);
+    logic [128:0] beat;
+    int           channel;
+    int           position;
+    int           row;
+    int           entry;
+    channel = -1;
+    for (int i = 0; i < $countones(mask) * BEATS_PER_CHANNEL; i++) begin
+      if (i % BEATS_PER_CHANNEL == 0) begin
+        do channel++; while (!mask[channel]);
+      end
+      take_beat(beat, 50000.0);
+      position = i % BEATS_PER_CHANNEL;
+      if (beat[128] !== (position == BEATS_PER_CHANNEL - 1)) begin
+        fail($sformatf("%s: channel %0d beat %0d has tlast %b", what, channel, position, beat[128]));
+      end
+      if (channel < 3) begin
+        row = position / 2;
+        for (int lane = 0; lane < 4; lane++) begin
+          entry = row * 8 + 4 * (position % 2) + lane;
+          race_sum[channel][entry] += int'(beat[32 * lane + 10 +: 22]);
+          if (beat[32 * lane +: 10] > race_code[channel][entry]) begin
+            race_code[channel][entry] = beat[32 * lane +: 10];
+          end
+        end
+      end
+    end
+  endtask
+
+  // credit beats until count of them have gone since first
+  task automatic release_beats(input int unsigned first, input int count);
+    tready_credit = count - int'(beats_seen - first);
+    wait (int'(beats_seen - first) >= count);
+  endtask
+
+  // Channel 0's clear-on-read readout is held one row short of a symbol's
+  // rows, and then each row is read in the middle of the row's RB powers,
+  // two cycles later from one row to the next.
+  task automatic race_readout(input int first_symbol, input int symbols);
+    int unsigned first;
+    int unsigned burst;
+    int          row;
+    int          offset;
+    tready_credit = 0;
+    tready_mode = 3;
+    first = beats_seen;
+    cfg_lock.get(1);
+    start_readout(4'b0001, 1'b1);
+    cfg_lock.put(1);
+    for (int s = first_symbol; s < first_symbol + symbols; s++) begin
+      row = ROWS_PER_SYMBOL * s;
+      release_beats(first, 2 * (row - ROWS_AHEAD));
+      wait_sample(0, window_last(race_period, s));
+      burst = core_cycle + GRID_LATENCY;
+      for (int j = 0; j < ROWS_PER_SYMBOL; j++) begin
+        offset = (j == ROWS_PER_SYMBOL - 1) ? 1 : 21 + 2 * (j % 3);
+        wait_cycle(burst + POWER_SPACING * 8 * j + offset - READ_LATENCY);
+        release_beats(first, 2 * (row + j - ROWS_AHEAD) + 1);
+        release_beats(first, 2 * (row + j - ROWS_AHEAD) + 2);
+      end
+    end
+    tready_mode = 2;
+  endtask
+
+  // CYCLES of channels 0 and 1 after each raced window, cleared first at the
+  // window's close. From window AIMED_SYMBOL on, the clear lands 2 to 4
+  // cycles ahead of the cycle in which RB 65 enters CYCLES, which must still
+  // take it. Measured on the frozen RTL: a register write is made
+  // WRITE_LANDING cycles after cfg_req rises, and RB 65 enters CYCLES
+  // LAST_POWER cycles after the window's last sample is driven.
+  localparam int AIMED_SYMBOL  = 3;
+  localparam int WRITE_LANDING = 15;
+  localparam int LAST_POWER    = 5657;
+
+  task automatic watch_cycles(input int first_symbol, input int symbols);
+    int unsigned last;
+    int unsigned limit;
+    int unsigned request;
+    logic [31:0] value [2];
+    string       what;
+    for (int s = first_symbol; s < first_symbol + symbols; s++) begin
+      wait_sample(0, window_last(race_period, s));
+      last = core_cycle;
+      if (s < AIMED_SYMBOL) begin
+        wait_cycle(last + 200);
+      end else begin
+        limit = last + LAST_POWER - 2 - WRITE_LANDING;
+        wait_cycle(limit - 40);
+        @(negedge clk_cfg);
+        @(negedge clk_core);
+        request = core_cycle + 20;
+        if (request + 20 <= limit) begin
+          @(negedge clk_cfg);
+          request += 20;
+        end
+      end
+      shared_write(BROADCAST | 16'(CH_CYCLES), 32'd0);
+      wait_cycle(last + 6000);
+      for (int c = 0; c < 2; c++) begin
+        shared_read(channel_register(c, CH_CYCLES), value[c]);
+      end
+      if (s < AIMED_SYMBOL) begin
+        what = $sformatf("CYCLES cleared at the close of the window of symbol %0d", s);
+      end else begin
+        what = $sformatf("CYCLES cleared %0d cycles ahead of RB 65 of the window of symbol %0d",
+                         last + LAST_POWER - request - WRITE_LANDING, s);
+      end
+      if (value[0] !== value[1]) begin
+        fail($sformatf("%s: channel 0 reads %0d, channel 1 %0d", what, value[0], value[1]));
+      end else if (value[0] !== TRANSFORM_CYCLES) begin
+        fail($sformatf("%s: %0d, expected %0d", what, value[0], TRANSFORM_CYCLES));
+      end
+    end
+  endtask
+
+  // Channel 3's windows are placed again QUEUE_SHIFT samples later while
+  // one of its windows is open. The next window then closes a little before
+  // that window's transform ends, so its own transform waits. A waiting
+  // transform starts in the cycle after the other's RB 65 is driven, that is
+  // TRANSFORM_CYCLES - QUEUE_START cycles after the other's last ring write,
+  // and CYCLES grows by the wait. The window ahead of the open one is gated
+  // off so that it frees its half at its close.
+  localparam int QUEUE_SHIFT = 684;
+  localparam int QUEUE_START = 4;
+
+  task automatic queue_transform();
+    logic [31:0] count;
+    logic [31:0] value;
+    logic [55:0] pattern;
+    int          symbol;
+    realtime     first_close;
+    realtime     second_close;
+    int          waited;
+
+    // an even window, in half 0, whose predecessor has not opened yet
+    cfg_read(channel_register(3, CH_COUNT), count);
+    symbol = 2;
+    while (window_start(queue_period, symbol - 1) < count + 32'd200) begin
+      symbol += 2;
+    end
+    pattern = '1;
+    pattern[symbol - 1] = 1'b0;
+    cfg_write(TOP_TDD0, pattern[31:0]);
+    cfg_write(TOP_TDD1, {8'd0, pattern[55:32]});
+
+    wait_sample(3, window_start(queue_period, symbol) + 32'd150);
+    ssb_send(ssb_message(3, 0, queue_period + 32'(QUEUE_SHIFT)));
+    wait_sample(3, window_last(queue_period, symbol));
+    first_close = $realtime;
+    cfg_write(channel_register(3, CH_CYCLES), 32'd0);
+    wait_sample(3, window_last(queue_period + 32'(QUEUE_SHIFT), symbol));
+    second_close = $realtime;
+    core_cycles(TRANSFORM_CYCLES + 200);
+    cfg_read(channel_register(3, CH_CYCLES), value);
+    cfg_write(TOP_TDD0, 32'hffff_ffff);
+    cfg_write(TOP_TDD1, 32'h00ff_ffff);
+
+    // the closes follow the sample clock, so the wait is known to a cycle
+    waited = TRANSFORM_CYCLES - QUEUE_START - int'($floor((second_close - first_close) / core_period));
+    if (value !== 32'(TRANSFORM_CYCLES + waited) && value !== 32'(TRANSFORM_CYCLES + waited - 1)) begin
+      fail($sformatf("channel 3 CYCLES of a transform that waited %0d or %0d cycles for the other half's: %0d, expected %0d or %0d",
+                     waited - 1, waited, value, TRANSFORM_CYCLES + waited - 1, TRANSFORM_CYCLES + waited));
+    end
+  endtask
+
+  function automatic bit symbol_written(input int channel, input int symbol);
+    for (int entry = ROWS_PER_SYMBOL * 8 * symbol; entry < ROWS_PER_SYMBOL * 8 * (symbol + 1); entry++) begin
+      if (race_sum[channel][entry] != 0 || race_code[channel][entry] != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Channel 2's window of symbol PROBE_SYMBOL is renumbered by two SSB
+  // messages. The first reaches the gate just after sym_valid and may be
+  // taken. The second reaches it in the first cycle after the last one that a
+  // decision replying within GATE_REPLY_LIMIT cycles can use, and must not be
+  // taken. Measured on the frozen RTL: sym_valid follows the window's first
+  // sample on smp_iq by OPEN_LATENCY cycles, a message sent in cycle n reaches
+  // the gate in cycle n + MESSAGE_LATENCY, and gate_valid follows the
+  // decision by REPLY_LATENCY cycles.
+  localparam int GATE_REPLY_LIMIT = 64;
+  localparam int OPEN_LATENCY     = 20;
+  localparam int MESSAGE_LATENCY  = 3;
+  localparam int REPLY_LATENCY    = 2;
+  localparam int PROBE_SYMBOL     = 2;
+  localparam int EARLY_SHIFT      = 20;
+  localparam int LATE_SHIFT       = 30;
+
+  task automatic probe_gate();
+    int unsigned request;
+    wait_sample(2, window_start(gate_period, PROBE_SYMBOL));
+    request = core_cycle + OPEN_LATENCY;
+    wait_cycle(request);
+    ssb_send(ssb_message(2, 0, gate_period - 32'(EARLY_SHIFT * 1096)));
+    wait_cycle(request + GATE_REPLY_LIMIT - REPLY_LATENCY - MESSAGE_LATENCY);
+    ssb_send(ssb_message(2, 0, gate_period - 32'(LATE_SHIFT * 1096)));
+  endtask
+
+  task automatic check_gate_probe();
+    string what;
+    what = $sformatf("channel 2, window of symbol %0d", PROBE_SYMBOL);
+    if (symbol_written(2, PROBE_SYMBOL + LATE_SHIFT)) begin
+      fail($sformatf("%s: numbered from an SSB message that reached the gate %0d cycles after sym_valid, so gate_valid came later than %0d cycles",
+                     what, GATE_REPLY_LIMIT - REPLY_LATENCY, GATE_REPLY_LIMIT));
+    end else if (symbol_written(2, PROBE_SYMBOL + EARLY_SHIFT)) begin
+      note($sformatf("%s: numbered from the early SSB message", what));
+    end else if (symbol_written(2, PROBE_SYMBOL)) begin
+      note($sformatf("%s: decided before the early SSB message", what));
+    end else begin
+      fail($sformatf("%s: not transformed", what));
+    end
+  endtask
+
+  task automatic test_races();
+    logic [31:0] count;
+    int          wrong;
+
+    for (int c = 0; c < 3; c++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        race_sum[c][entry] = 0;
+        race_code[c][entry] = '0;
+      end
+    end
+
+    power_on_reset();
+    wait_grid_ready("power-on");
+    load_twiddles();
+    cfg_write(TOP_REFLEVEL, 32'h0014_1414);
+    cfg_write(TOP_CTRL, 32'd1);
+    cfg_write(BROADCAST | 16'(CH_CTRL), 32'd1);
+
+    // same samples on channels 0 and 1
+    stream[0].seed_noise(32'h1357_9bdf);
+    stream[1].seed_noise(32'h1357_9bdf);
+    start_noise(4'b1111);
+    core_cycles(400);
+    cfg_read(channel_register(0, CH_COUNT), count);
+    // The period start moves the windows' last RB powers against the
+    // 20-cycle grid of register writes, so that the aimed clears of CYCLES
+    // land 4, 3 and 3 cycles ahead of RB 65.
+    race_period = count + 32'd208;
+    gate_period = count + 32'd300;
+    queue_period = count + 32'd400;
+    ssb_send(ssb_message(0, 0, race_period));
+    ssb_send(ssb_message(1, 0, race_period));
+    ssb_send(ssb_message(2, 0, gate_period));
+    ssb_send(ssb_message(3, 0, queue_period));
+
+    fork
+      begin
+        race_readout(1, 5);
+      end
+      begin
+        collect_readout(4'b0001, "readout racing the updates");
+      end
+      begin
+        probe_gate();
+      end
+      begin
+        watch_cycles(1, 5);
+      end
+    join
+    queue_transform();
+
+    // streams stop, and the grids are read
+    stop_streams();
+    core_cycles(12000);
+    tready_mode = 2;
+    start_readout(4'b0111, 1'b1);
+    collect_readout(4'b0111, "readout after the streams");
+
+    // every update counted once
+    wrong = 0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (race_sum[0][entry] != race_sum[1][entry] || race_code[0][entry] != race_code[1][entry]) begin
+        if (wrong < 4) begin
+          fail($sformatf("grid entry bank %0d row %0d lane %0d: channel 0 read %0d code %0d in all, channel 1 holds %0d code %0d",
+                         entry / (252 * 8), (entry / 8) % 252, entry % 8, race_sum[0][entry], race_code[0][entry],
+                         race_sum[1][entry], race_code[1][entry]));
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      note($sformatf("%0d grid entries differ between the raced and the plain channel", wrong));
+    end
+    for (int s = 1; s <= 5; s++) begin
+      if (!symbol_written(1, s)) begin
+        fail($sformatf("channel 1 holds no power in symbol %0d, so nothing was raced", s));
+      end
+    end
+    check_gate_probe();
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin : main
@@ -1639,6 +2015,9 @@ module rtsa_tb;
       timeout_us = (case_name.len() > 0) ? 4000 : 1000;
     end
 
+    if (test_name == "races") begin
+      smp_phase[1] = smp_phase[0];
+    end
     start_clocks();
     fork
       begin
@@ -1651,11 +2030,14 @@ module rtsa_tb;
 
     $display("test %s, case %s, seed %0d, clk_core period %0.3f ns", test_name, case_name, seed, core_period);
     case (test_name)
-      "resets":            test_resets();
+      "resets": begin
+        test_resets();
+        test_cfg_reset_pending();
+      end
       "readout_reset":     test_readout_reset();
-      "cfg_reset_pending": test_cfg_reset_pending();
       "grid_init":         test_grid_init();
       "sample_reset":      test_sample_reset();
+      "races":             test_races();
       default: begin
         if (case_name.len() == 0) begin
           fail($sformatf("unknown test %s and no case", test_name));
