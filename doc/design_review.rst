@@ -173,4 +173,26 @@ P-3    medium    The partition's rbpower output            A clock gate whose re
                  on their branch arrived 55 to 65 ps       206.7 to 222.2 ps, flat skew 48.5 ps.
                  late, which took the flat clk_core skew
                  to 89.6 ps of its 100.
+
+P-4    medium    CYCLES, the source of the throughput      The specification gives the exact count   test=races, every case run
+                 figure, was checked only to lie between   (5,623 cycles, or 5,623 plus the wait),
+                 1 and 7,000, so a stuck counter bit       and the testbench checks it exactly.
+                 survived.
+
+P-5    medium    An update racing a clear-on-read          A directed run meets the updates at       test=races
+                 readout of the same row was never         every offset from -6 to +6 cycles and
+                 tested.                                   compares the grid with a reference
+                                                           channel entry for entry.
+
+P-6    medium    SSB messages for one channel that reach   Open. The interface must state a          specification 14.3
+                 the gate while it decides restart the     minimum spacing of SSB messages (24
+                 decision: four messages 20 cycles apart   cycles) or a looser bound.
+                 gave gate_valid 88 cycles after
+                 sym_valid, against 64.
+
+P-7    medium    A transform that waits for the other      Open. The requirement needs an            specification 14.3
+                 half's exceeds 7,000 cycles when a start  exception for such start counts, or the
+                 count places a window within about 520    design an answer.
+                 samples of an open one (8,801 cycles at
+                 300 samples).
 =====  ========  ========================================  ========================================  ============================
