@@ -24,6 +24,9 @@ r09    rtsa_channel     GDS, twice      +14.1     0         -          -        
 r10    both             GDS             +19.0     0         +13.3      -          0      4,278 / 4,471
 r11    both             sign-off        +41.4 /   0         +14.7 /    -          0      4,278.2 / 4,471.0
                                         +26.2               +12.4
+r12    both             hand-off views  -         -         -          -          -      -
+r13    both             sign-off        +41.4 /   0         +14.7 /    -          0      4,278.2 / 4,471.0
+                                        +26.2               +12.4
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -34,5 +37,6 @@ wires. r05 gives extracted figures of the routed top on the partition's
 routed views, each corner timed alone, and r06 and r07 the sign-off
 command's figures on the final layouts. r09 gives the flow's own slack of
 the twice-built partition, r10 the flat figures of the project's checks,
-and r11 the sign-off command's figures of the clean run (partition / top).
+and r11 and r13 the sign-off command's figures of the clean runs (partition /
+top). r12 records the hand-off views and their checks on r11's layouts.
 r08 is a record of verification and has no row.
