@@ -75,19 +75,24 @@ equiv-channel: place-channel
 CHANNEL_BAD := $(EQUIV_BUILD)/rtsa_channel_bad
 MUTATE      := tests/cases/equiv_bad/mutate_netlist.py
 
+#   $(call equiv_bad,PROVED_DIR,BAD_DIR)
+define equiv_bad
+rm -rf $2 && mkdir -p $2/in
+cp -r $1/in/reference.v $1/in/stages $2/in/
+$(PYTHON) $(MUTATE) $1/in/placed.v $2/in/placed.v
+$(call equiv_job,$2,tools/equiv_channel.yaml.in)
+@( cd $2 && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1 ); status=$$?; \
+grep -h "Verdict\|Found difference for" $2/eqcheck.out | sed 's/^.*\] //'; \
+if [ $$status -eq 1 ]; then \
+  echo "mutated netlist rejected as expected (exit 1)"; \
+else \
+  echo "mutated netlist: eqcheck exit $$status, expected 1"; exit 1; \
+fi
+endef
+
 .PHONY: equiv-channel-bad
 equiv-channel-bad: equiv-channel
-	rm -rf $(CHANNEL_BAD) && mkdir -p $(CHANNEL_BAD)/in
-	cp -r $(CHANNEL_EQUIV)/in/reference.v $(CHANNEL_EQUIV)/in/stages $(CHANNEL_BAD)/in/
-	$(PYTHON) $(MUTATE) $(CHANNEL_EQUIV)/in/placed.v $(CHANNEL_BAD)/in/placed.v
-	$(call equiv_job,$(CHANNEL_BAD),tools/equiv_channel.yaml.in)
-	@( cd $(CHANNEL_BAD) && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1 ); status=$$?; \
-	grep -h "Verdict\|Found difference for" $(CHANNEL_BAD)/eqcheck.out | sed 's/^.*\] //'; \
-	if [ $$status -eq 1 ]; then \
-	  echo "mutated netlist rejected as expected (exit 1)"; \
-	else \
-	  echo "mutated netlist: eqcheck exit $$status, expected 1"; exit 1; \
-	fi
+	$(call equiv_bad,$(CHANNEL_EQUIV),$(CHANNEL_BAD))
 
 # ------------------------------------------------------------------------------
 # Top level
