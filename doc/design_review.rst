@@ -184,15 +184,63 @@ P-5    medium    An update racing a clear-on-read          A directed run meets 
                  tested.                                   compares the grid with a reference
                                                            channel entry for entry.
 
-P-6    medium    SSB messages for one channel that reach   Open. The interface must state a          specification 14.3
-                 the gate while it decides restart the     minimum spacing of SSB messages (24
-                 decision: four messages 20 cycles apart   cycles) or a looser bound.
-                 gave gate_valid 88 cycles after
+P-6    medium    SSB messages for one channel that reach   Fixed in release 1.1 (section 4): every   test=races, r14
+                 the gate while it decides restart the     decision takes 29 cycles, and a message
+                 decision: four messages 20 cycles apart   that comes after it has read PERIOD is
+                 gave gate_valid 88 cycles after           kept for the next window.
                  sym_valid, against 64.
 
-P-7    medium    A transform that waits for the other      Open. The requirement needs an            specification 14.3
-                 half's exceeds 7,000 cycles when a start  exception for such start counts, or the
-                 count places a window within about 520    design an answer.
-                 samples of an open one (8,801 cycles at
+P-7    medium    A transform that waits for the other      Fixed in release 1.1 (section 4): a       test=races, r14
+                 half's exceeds 7,000 cycles when a start  window that starts less than 768 samples
+                 count places a window within about 520    after an open one is not opened, so no
+                 samples of an open one (8,801 cycles at   transform waits.
                  300 samples).
 =====  ========  ========================================  ========================================  ============================
+
+-------------------------------------
+4 Review of the release 1.1 change
+-------------------------------------
+
+The change for P-6 and P-7 (the RTL patches of eco/ and the new text of
+specification sections 3.8, 7.1 and 13.6 and interface sections 6, 7, 8 and
+12.3) was reviewed with only the requirements, the specification and the
+patches to hand. The cases were worked through the RTL and through short
+simulations of the patched gate and capture. The gate's cycle table, the
+767 and 768 sample boundary, the next window after a dropped one and the
+budget of section 13.6 were found as specified. The findings are listed
+below.
+
+=====  ========  ========================================  ========================================  ============================
+id     severity  failing case                              fix or reason for none                    covered by
+=====  ========  ========================================  ========================================  ============================
+E-1    high      After the tracked timing has drifted      The tracker's loss-of-lock move is set    not covered by a run; the
+                 more than 328 samples later than the      and cleared only by measured windows      drift takes about 100
+                 grid, a loss of lock moves window k+2     (eco/tracker.patch). The same case then   windows, past the testbench's
+                 back to the grid, less than 768 samples   drops only window k+2, and section 3.8    time budget (specification
+                 after window k+1. Its coast reached the   says so.                                  14.3)
+                 tracker ahead of window k+1's report and
+                 cleared the move for window k+3, so one
+                 chain stayed on the grid and every one
+                 of its windows was dropped.
+
+E-2    medium    The testbench's CYCLES check still        The check expects no transform for such   test=races
+                 expected a transform, after a wait, for   a window, and the new rule's cases are
+                 a window placed 684 samples behind an     checked (specification 14.2).
+                 open one, which the new rule drops.
+
+E-3    low       After a dropped window STATUS[15:8] reads Specified: the field shows the last       interface section 11
+                 0, not the correction of the last closed  window judged by the tracker, 0 for one
+                 window.                                   that was not opened. Release 1.0 did the
+                                                           same for a window that ran as a ghost.
+
+E-4    low       Specification 7.1 gave 29 cycles for     Corrected: 29 cycles with timing valid,   test=races
+                 every decision, but one without timing    4 without, TDD read 27 cycles after
+                 valid replies after 4.                    sym_valid.
+
+E-5    low       Section 14.3 still listed P-6 and P-7 as  Moved to the closed findings.             specification 14.3
+                 open.
+
+E-6    low       13.6 gave 8,720 cycles for 1,072          Corrected to 8,724.                       specification 13.6
+                 samples.
+=====  ========  ========================================  ========================================  ============================
+

@@ -182,6 +182,14 @@ start count is in use. No window opens before the first start count after a
 core or sample reset. A start count that arrives while windows run re-places
 the windows from the next one not yet open and clears the lock.
 
+A window that starts fewer than 768 samples after the start of an opened
+window that has not yet closed is not opened (Crosswind-RTSA specification,
+section 3.8). STATUS.overrun is set, no sym_valid is sent, and the window gets
+no transform and no RB powers, so the grid entries of its symbol are left as
+they are. A start count can place such a window as the first of a new
+placement, and the next window of the placement is placed one symbol later and
+is opened and transformed normally.
+
 ----------------------------
 7 Window report and gate
 ----------------------------
@@ -190,7 +198,9 @@ The partition pulses sym_valid with sym_start = p_k when window k opens.
 sym_lock is the tracker's lock level. For each sym_valid the top replies with
 one gate_valid pulse within 64 clk_core cycles, carrying gate_enable,
 gate_slot and gate_symbol for that window (Crosswind-RTSA specification,
-section 7.1). The reply reaches the partition long before the window closes,
+section 7.1). The reply comes 29 cycles after sym_valid when the channel's
+timing is valid and 4 cycles after it otherwise, whatever SSB messages arrive
+meanwhile (section 12.3). The reply reaches the partition long before the window closes,
 and the next sym_valid follows about one symbol later. Only a window
 with gate_enable = 1 is transformed, and only such a window may correct the
 tracker. A window with gate_enable = 0 releases its half when it closes.
@@ -204,7 +214,8 @@ r = 0..65, at least 6 clk_core cycles apart. Each is one rbp_valid pulse with
 rbp_rb = r, the slot and symbol of the window's gate decision, and the power
 as rbp_mantissa * 2^rbp_exponent (Crosswind-RTSA specification, section 6).
 The last power of a window leaves at most 7,000 cycles after the window's
-close.
+close, for any start count at any time. No transform waits for the one before
+it (Crosswind-RTSA specification, section 13.6).
 
 ------------------
 9 Readout stream
@@ -283,7 +294,8 @@ address        name      access              reset        fields
                                                           reads back the effective value
 0x102          TRACK     RW                  0x0000_4408  [4:0] quality q, [11:8] lock_count, [15:12] loss_count
 0x103          STATUS    RO, bit 2 W1C       0            [0] locked, [1] placed, [2] overrun (sticky, write 1 to clear),
-                                                          [15:8] e_k of the last closed window (signed),
+                                                          [15:8] e_k of the last window judged by the tracker
+                                                          (signed, 0 for a window that was not opened),
                                                           [20:16] block exponent of the last transform
 0x104          COUNT     RO                  0            [31:0] sample count of the next sample
 0x105          CYCLES    RW                  0            [15:0] largest cycles from a window's close to its last RB power,
@@ -324,12 +336,31 @@ CTRL.run = 0.
 12.3 SSB message and window numbering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A gate decision uses PERIOD[c] as it stands at the moment of the decision. A
-decision made after a message is accepted uses the new period, and one made
-before it uses the old one. For a decision within a few cycles of the message
-the order is free. Windows already open keep their positions and finish
-normally, and the partition re-places the windows from the next one not yet
-open.
+SSB messages may arrive in every clk_core cycle, for one channel or for all
+four, and ssb_ready stays high. Each accepted message replaces PERIOD[c] of
+its channel, so the last one stands. A gate decision for channel c starts with
+sym_valid in cycle t and takes the cycles given in the following table,
+whatever messages arrive meanwhile. A message is accepted in the cycle in
+which ssb_valid and ssb_ready are both high.
+
+================  ==============================================================
+cycle             gate decision with timing valid[c] = 1
+================  ==============================================================
+t                 sym_valid
+t + 4             reads PERIOD[c]
+t + 19            writes the stepped PERIOD[c] back, unless a message was taken
+t + 27            reads timing valid[c], TDD0, TDD1 and the top's CTRL.run
+t + 29            gate_valid
+================  ==============================================================
+
+A message for channel c accepted in cycle t + 1 or earlier sets the PERIOD[c]
+that the decision reads. A message accepted in cycle t + 2 or later is not
+used by the decision, which numbers the window from the old PERIOD[c]. The
+decision then does not write its stepped period back, so PERIOD[c] holds the
+message's count, not yet stepped, and the next decision steps it. With timing
+valid[c] = 0 the decision reads nothing but timing valid[c] and replies in
+cycle t + 4. Windows already open keep their positions and finish normally,
+and the partition re-places the windows from the next one not yet open.
 
 12.4 TDD pattern and run while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -224,9 +224,31 @@ scaling of the first transform stage.
 3.8 Overrun and run
 ~~~~~~~~~~~~~~~~~~~
 
-A window whose half is still owned by the transform at its start sample is not
-opened. This overrun sets STATUS.overrun (sticky), no sym_valid is sent, the
-half does not alternate, and the tracker coasts (p_{k+2} = p_k + Delta(s_k)).
+A window is not opened in two cases, and either one sets STATUS.overrun
+(sticky):
+
+- its half is still owned by the transform at its start sample,
+- it starts fewer than 768 samples after the start of an opened window that
+  has not yet closed.
+
+Such a window sends no sym_valid and gets no gate decision, transform or RB
+powers, so the grid entries of its symbol are left as they are. It is not
+counted in WINDOWS, the half does not alternate, and the tracker coasts
+(p_{k+2} = p_k + Delta(s_k)). A window of the first kind still counts its
+samples in a capture slot until it would have closed. One of the second kind
+takes no slot, so the next window finds one free, and it reports to the
+tracker at once as a coast. The spacing keeps every transform from waiting for
+the one before it (section 13.6).
+
+Two cases place windows less than 768 samples apart. A start count can place
+the first window of a new placement anywhere after the open one (section 3.3),
+and the next window of that placement, one symbol later, opens normally. A
+loss of lock (section 4.4) moves windows k+2 and k+3 back to the nominal grid,
+and when the tracked timing had drifted more than 328 samples later than that
+grid, window k+2 starts less than 768 samples after window k+1 and is not
+opened. Window k+3 and the windows after it lie on the nominal grid and open
+normally.
+
 Windows open only while CTRL.run = 1. A window that is open when CTRL.run
 falls finishes normally, and when CTRL.run rises again the windows are placed
 from the last start count as in section 3.3.
@@ -391,8 +413,12 @@ stepped value in PERIOD[c], and computes::
     enable  = CTRL.run & TDD bit s
 
 m lies near the middle of the window, so the numbering stands for any
-correction within range. The gate reads CTRL.run and the TDD registers at the
-moment of its decision.
+correction within range. With timing valid[c] = 1 every decision takes the
+same cycles, 29 from sym_valid to gate_valid, and with timing valid[c] = 0 it
+replies after 4. It reads PERIOD[c] once, 4 cycles after sym_valid, and
+CTRL.run and the TDD registers 27 cycles after it. A message that sets
+PERIOD[c] after that read is kept for the next window, and the decision does
+not write its stepped value over it (Crosswind-RTSA interface, section 12.3).
 
 7.2 Grid alignment and update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -923,22 +949,31 @@ total                                    5,623
 
 A transform starts 5 cycles after its window's last ring write, and its RB 65
 is driven on rbp\_ 5,618 cycles after that. CYCLES (Crosswind-RTSA interface,
-section 11) therefore reads exactly 5,623 for a window whose transform starts
-at its close, which leaves 1,377 cycles (19.7%) under the 7,000-cycle
-requirement.
+section 11) therefore reads exactly 5,623, which leaves 1,377 cycles (19.7%)
+under the 7,000-cycle requirement. When a twiddle register access is granted
+in the cycle in which a transform would start, the transform starts one cycle
+later and CYCLES reads 5,624.
 
-A transform that cannot start at once counts its wait as well. When the other
-half's transform still runs, it starts in the cycle after that transform's
-RB 65 is driven. When a twiddle register access is granted in the cycle in
-which it would start, it starts one cycle later. CYCLES is then 5,623 plus the
-wait. Windows placed by the recursion of section 3.4 never wait, because each
-closes about 1,096 samples (8,919 cycles) after the one before it. A wait
-needs a start count that places a window less than about 690 samples after
-the start of an open one (section 14.3).
+No transform waits for the one before it. Let windows A and B be opened one
+after the other. Either B starts while A is open, which section 3.8 allows
+only 768 samples or more after A's start, or B starts after A has closed, at
+least 1,024 + 88 samples after A's start. The taper lengths of the two
+windows differ by 40 samples at most, so B closes at least 728 samples after
+A, which is 5,924 clk_core cycles at 8.138 cycles a sample. A's transform
+drives its RB 65 at most 5,624 cycles after A's close, and B's transform may
+start in the next cycle. B's transform is due 5 cycles after B's close, so it
+starts on time with about 300 cycles (37 samples) to spare. The sample clock's tolerance takes a small part of that.
+
+Windows placed by the recursion of section 3.4 start about 1,096 samples
+apart (1,160 after a long prefix), and both chains are pulled toward the same
+symbol timing, so the 768-sample rule drops none of them while the tracker
+follows. It drops the first window of a start count that lands less than 768
+samples after an open window, and the one window that a loss of lock moves back
+to the grid after a drift of more than 328 samples (section 3.8).
 
 The hard limit is the reuse of the half. Window k+2 opens in the same half
 Delta(s_k) + e_k - (1024 + T) samples after window k closes, which is 1,072
-samples or 8,720 cycles at T = 96. At T = 128 with the most negative
+samples or 8,724 cycles at T = 96. At T = 128 with the most negative
 correction of H = 16 it is 1,032 samples (8,398 cycles), still above the
 requirement.
 
