@@ -9,52 +9,74 @@ include tools/flow.mk
 include tools/top_flow.mk
 include tools/handoff.mk
 include tools/equiv.mk
+include tools/eco.mk
 include mk/ci.mk
 include mk/checks.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The default goal rebuilds both levels to GDS and gathers what chip
-# integration takes for each: GDS, LEF, Liberty and SPEF at every corner,
-# the final netlist, the SDC of both modes at every corner, and the hold
-# buffer report. A hold buffer budget that is exceeded shows in the report
-# and fails only the checks.
-HANDOFF := build/handoff
+# The default goal builds release 1.1: both levels of release 1.0 to GDS,
+# the ECO of each on its routed database, and what chip integration takes
+# for each level: GDS, LEF, Liberty and SPEF at every corner, the final
+# netlist, the SDC of both modes at every corner, and the hold buffer
+# report. handoff-1.0 gathers the same for release 1.0. A hold buffer budget
+# that is exceeded shows in the report and fails only the checks.
+HANDOFF     := build/handoff
+HANDOFF_1_0 := build/handoff-1.0
 
-# $(call hold_report,LEVEL,NETLIST,SDC,MODULE_OPTIONS)
+# $(call hold_report,LEVEL,NETLIST,SDC,MODULE_OPTIONS,FOLDER)
 define hold_report
-$(HOLD_CHECK) --level $1 --netlist $2 --sdc $3 $4 --report $(HANDOFF)/$1/$1.hold_buffers.rpt > /dev/null; \
-verdict=$$(grep "hold buffer area" $(HANDOFF)/$1/$1.hold_buffers.rpt) \
-  || { cat $(HANDOFF)/$1/$1.hold_buffers.rpt; false; } && echo "$1: $$verdict"
+$(HOLD_CHECK) --level $1 --netlist $2 --sdc $3 $4 --report $5/$1/$1.hold_buffers.rpt > /dev/null; \
+verdict=$$(grep "hold buffer area" $5/$1/$1.hold_buffers.rpt) \
+  || { cat $5/$1/$1.hold_buffers.rpt; false; } && echo "$1: $$verdict"
 endef
 
-.PHONY: handoff
-handoff: gds-channel views-channel handoff-sdc-channel gds-top views-top handoff-sdc-top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtsa_channel $(HANDOFF)/rtsa_top
-	cp $(CHANNEL_VIEWS)/rtsa_channel.gds $(CHANNEL_VIEWS)/rtsa_channel.lef \
-	   $(CHANNEL_VIEWS)/rtsa_channel_*.lib $(CHANNEL_VIEWS)/rtsa_channel_*.spef \
-	   $(CHANNEL_SDC_OUT)/*.sdc $(HANDOFF)/rtsa_channel/
-	cp $(CHANNEL_FINAL_NETLIST) $(HANDOFF)/rtsa_channel/rtsa_channel.v
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rtsa_top/rtsa_top.gds
-	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/rtsa_top/rtsa_top.v
-	cp $(TOP_OWN_VIEWS)/rtsa_top.lef $(TOP_OWN_VIEWS)/rtsa_top_*.lib $(TOP_OWN_VIEWS)/rtsa_top_*.spef \
-	   $(TOP_SDC_OUT)/*.sdc $(HANDOFF)/rtsa_top/
-	@$(call hold_report,rtsa_channel,$(CHANNEL_FINAL_NETLIST),$(CHANNEL_SDC))
-	@$(call hold_report,rtsa_top,$(TOP_FINAL_NETLIST),$(TOP_SDC),--module $(CHANNEL_FINAL_NETLIST))
-	@echo "hand-off views in $(HANDOFF)"
+# $(call gather,FOLDER,CHANNEL_VIEWS,CHANNEL_SDC_OUT,CHANNEL_NETLIST,TOP_RESULTS,TOP_VIEWS,TOP_SDC_OUT)
+define gather
+rm -rf $1 && mkdir -p $1/rtsa_channel $1/rtsa_top
+cp $2/rtsa_channel.gds $2/rtsa_channel.lef $2/rtsa_channel_*.lib $2/rtsa_channel_*.spef \
+   $3/*.sdc $1/rtsa_channel/
+cp $4 $1/rtsa_channel/rtsa_channel.v
+cp $5/6_final.gds $1/rtsa_top/rtsa_top.gds
+cp $5/6_final.v $1/rtsa_top/rtsa_top.v
+cp $6/rtsa_top.lef $6/rtsa_top_*.lib $6/rtsa_top_*.spef $7/*.sdc $1/rtsa_top/
+@$(call hold_report,rtsa_channel,$4,$(CHANNEL_SDC),,$1)
+@$(call hold_report,rtsa_top,$5/6_final.v,$(TOP_SDC),--module $4,$1)
+@echo "hand-off views in $1"
+endef
+
+.PHONY: handoff handoff-1.0
+handoff: eco-views-channel eco-handoff-sdc-channel eco-views-top eco-handoff-sdc-top
+	$(call gather,$(HANDOFF),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
+	  $(ECO_TOP_RESULTS),$(ECO_TOP_VIEWS),$(ECO_TOP_SDC_OUT))
+
+handoff-1.0: gds-channel views-channel handoff-sdc-channel gds-top views-top handoff-sdc-top
+	$(call gather,$(HANDOFF_1_0),$(CHANNEL_VIEWS),$(CHANNEL_SDC_OUT),$(CHANNEL_FINAL_NETLIST),\
+	  $(TOP_RESULTS),$(TOP_OWN_VIEWS),$(TOP_SDC_OUT))
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Both levels from a clean checkout to GDS, the sign-off command on each level
-# (partition first, since the top's levels check reads its verdict), then the
-# project's own checks. One whole sign-off runs at a time. SIGNOFF_FLAGS
+# Release 1.1 from a clean checkout: release 1.0 to GDS, the ECO of both
+# levels, the sign-off command on each ECO'd level (partition first, since
+# the top's levels check reads its verdict), then the project's own checks
+# on the ECO'd layouts. One whole sign-off runs at a time. SIGNOFF_FLAGS
 # passes options such as --record, after a change that moves the figures.
+# signoff-1.0 runs the same on release 1.0.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 signoff: handoff
+	signoff run signoff/rtsa_channel_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_channel_eco; \
+	channel=$$?; \
+	signoff run signoff/rtsa_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_top_eco; \
+	top=$$?; \
+	$(MAKE) --no-print-directory eco-checks; \
+	checks=$$?; \
+	test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+
+signoff-1.0: handoff-1.0
 	signoff run signoff/rtsa_channel.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_channel; \
 	channel=$$?; \
 	signoff run signoff/rtsa_top.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_top; \
@@ -66,8 +88,12 @@ signoff: handoff
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# handoff         both levels to GDS and the hand-off views (default)
-# signoff         handoff, the sign-off command on both levels, the checks
+# handoff         release 1.1: both levels to GDS, their ECO, the hand-off views (default)
+# handoff-1.0     release 1.0 hand-off views in build/handoff-1.0
+# signoff         handoff, the sign-off command on both ECO'd levels, the checks on them
+# signoff-1.0     the same for release 1.0
+# eco-channel     partition ECO on its routed 1.0 database (also eco-top)
+# equiv-eco-channel  ECO'd partition proved against the patched RTL (also equiv-eco-top)
 # ci              the checks run on every landing
 # synth-channel   partition netlist            synth-top      top netlist
 # place-channel   partition placed             place-top      top placed

@@ -24,6 +24,9 @@ TOP_FINAL_NETLIST     ?= $(TOP_RESULTS)/6_final.v
 TOP_FINAL_DEF         ?= $(TOP_RESULTS)/6_final.def
 TOP_FINAL_SPEF        ?= $(TOP_RESULTS)/6_final.spef
 
+# The RTL of the reset run; empty takes the project's own RTL.
+RESET_RTL ?=
+
 .PHONY: checks checks-bad
 
 # Every check runs, and the target fails at the end if any of them failed.
@@ -140,7 +143,7 @@ check-gate-latency-bad:
 # ------------------------------------------------------------------------------
 .PHONY: check-reset check-reset-bad
 check-reset:
-	SIMULATE="$(SIM_FOUR_STATE)" XCHECK_OUT=$(CHECKS_OUT)/reset_xcheck scripts/reset_xcheck.sh
+	SIMULATE="$(SIM_FOUR_STATE)" XCHECK_OUT=$(CHECKS_OUT)/reset_xcheck scripts/reset_xcheck.sh $(RESET_RTL)
 
 check-reset-bad:
 	$(call expect_failure,reset_x_output,^ERROR .*cfg_ack is .*x after reset,\

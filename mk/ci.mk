@@ -17,27 +17,33 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
-# Steps run in order and the first failure stops the run.
+# Steps run in order and the first failure stops the run. They check what
+# release 1.1 ships: the bench, coverage and mutants of the patched RTL, the
+# partition's 1.0 flow with its placement rules, the partition's ECO proved
+# against the patched RTL, and the early sign-off of both ECO'd levels, the
+# top on its patched netlist. The 1.0 RTL's bench and the 1.0 placement's
+# own proof are left to make signoff-1.0.
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run signoff/rtsa_channel.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-	  --out $(CI_OUT)/rtsa_channel
-	signoff run signoff/rtsa_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-	  --out $(CI_OUT)/rtsa_top
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/rtsa_channel_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_channel_eco
+	signoff run signoff/rtsa_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_top_eco
 
 ci-layout:
 	$(MAKE) --no-print-directory place-channel
-	$(MAKE) --no-print-directory equiv-channel
-	$(MAKE) --no-print-directory equiv-channel-bad
-	signoff run signoff/rtsa_channel.toml --early $(CHANNEL_PLACED_DEF) -j $(CI_CORES) \
-	  --out $(CI_OUT)/rtsa_channel.early
-	$(MAKE) --no-print-directory synth-top
-	signoff run signoff/rtsa_top.toml --early $(TOP_NETLIST) -j $(CI_CORES) \
-	  --out $(CI_OUT)/rtsa_top.early
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-floorplan-channel
+	$(MAKE) --no-print-directory equiv-eco-channel
+	$(MAKE) --no-print-directory equiv-eco-channel-bad
+	signoff run signoff/rtsa_channel_eco.toml --early $(ECO_CHANNEL_RESULTS)/6_final.def -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_channel_eco.early
+	$(MAKE) --no-print-directory eco-synth-top
+	signoff run signoff/rtsa_top_eco.toml --early $(ECO_TOP_NETLIST) -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_top_eco.early
 	$(MAKE) --no-print-directory checks-bad
 
 # ------------------------------------------------------------------------------

@@ -281,6 +281,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="scan chains the level must have")
     parser.add_argument("--clock", action="append", required=True, help="input port that takes the scan clock")
     parser.add_argument("--out", required=True, help="build folder")
+    parser.add_argument("--flops", help="flops of each chain in the specification, comma-separated")
     parser.add_argument("--pattern", type=int, default=64, help="pattern bits per chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=8)
@@ -319,6 +320,15 @@ def main():
         if chain.fault or chain.exit != f"scan_out[{chain.index}]":
             print(f"FAIL  chain {chain.index:<16} {chain.fault or 'leaves at ' + str(chain.exit)}")
             failures += 1
+    if args.flops:
+        expected = [int(count) for count in args.flops.split(",")]
+        if len(expected) != len(chains):
+            print(f"FAIL  inputs                 {len(expected)} chain lengths given for {len(chains)} chains")
+            return 1
+        for chain, count in zip(chains, expected):
+            if not chain.fault and chain.flops != count:
+                print(f"FAIL  chain {chain.index:<16} {chain.flops} flops, the specification gives {count}")
+                failures += 1
     traced = [chain for chain in chains if not chain.fault]
     if not traced:
         print("FAIL  scan shift             no chain could be traced")

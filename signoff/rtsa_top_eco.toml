@@ -1,0 +1,31 @@
+# ==============================================================================
+# rtsa_top_eco.toml : sign-off configuration of the release 1.1 top level
+# ==============================================================================
+include  = ["signoff/rtsa_top.limits.toml", "signoff/rtsa_top.shared.toml"]
+name     = "rtsa_top-eco"
+design   = "build/eco/source/designs/rtsa_top.json"
+patience = 3
+
+# clk_fab and axis_aclk are divided from clk_core on the die and keep a fixed
+# phase to it.
+related_clocks = [["clk_core", "clk_fab", "axis_aclk"]]
+
+[files]
+synth = "build/eco/rtsa_top/synth/rtsa_top.v"
+def   = "build/eco/rtsa_top/layout/results/asap7/rtsa_top/base/6_final.def"
+gds   = "build/eco/rtsa_top/layout/results/asap7/rtsa_top/base/6_final.gds"
+
+# The ECO'd channel partition, with one timing view a corner
+[[macro]]
+name = "rtsa_channel"
+lef  = "build/eco/rtsa_top/partition/rtsa_channel.lef"
+gds  = "build/eco/rtsa_top/partition/rtsa_channel.gds"
+lib  = { slow = "build/eco/rtsa_top/partition/rtsa_channel_SS.lib", typical = "build/eco/rtsa_top/partition/rtsa_channel_TT.lib", fast = "build/eco/rtsa_top/partition/rtsa_channel_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# ECO against the routed release 1.0 top
+# ------------------------------------------------------------------------------
+[frozen]
+start  = "build/top_flow/layout/results/asap7/rtsa_top/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the die's ports, pin shapes and outline are fixed by chip integration, and the clock tree keeps its balance apart from the four new gate registers"
