@@ -260,7 +260,8 @@ ECO_CHECKS = CHANNEL_FINAL_NETLIST=$(ECO_CHANNEL_RESULTS)/6_final.v \
   CHANNEL_FINAL_DEF=$(ECO_CHANNEL_RESULTS)/6_final.def CHANNEL_FINAL_SPEF=$(ECO_CHANNEL_RESULTS)/6_final.spef \
   TOP_FINAL_NETLIST=$(ECO_TOP_RESULTS)/6_final.v TOP_FINAL_DEF=$(ECO_TOP_RESULTS)/6_final.def \
   TOP_FINAL_SPEF=$(ECO_TOP_RESULTS)/6_final.spef TOP_OWN_VIEWS=$(ECO_TOP_VIEWS) \
-  RESET_RTL="$(wildcard tb/models/*.sv) $(ECO_TOP_RTL)" CHECKS_OUT=build/own_checks_eco
+  RESET_RTL="$(wildcard tb/models/*.sv) $(ECO_TOP_RTL)" CHECKS_OUT=build/own_checks_eco \
+  TOP_OWN_CHAIN_FLOPS=1349,1349,1350,1350
 
 .PHONY: eco-checks
 eco-checks:
