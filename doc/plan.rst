@@ -1064,33 +1064,26 @@ last sample of a window on smp_iq to RB 65 entering CYCLES  5,657
 14.3 Findings
 ~~~~~~~~~~~~~
 
+Two findings of release 1.0 are closed in release 1.1. SSB messages for one
+channel that reached the gate while it decided restarted the decision, so
+that four messages 20 cycles apart gave gate_valid 88 cycles after
+sym_valid. A transform that waited for the other half's exceeded 7,000
+cycles when a start count placed a window less than about 520 samples
+behind an open one (8,801 cycles at 300 samples). Sections 3.8, 7.1 and 13.6
+give the rules that close them, and the run races checks both.
+
 The findings that stay open are listed in the following table.
 
 ==============================  ==============================================
 finding                         state
 ==============================  ==============================================
-SSB messages during a gate      Each message for a channel that reaches the
-decision delay its reply        gate while it decides restarts the decision,
-                                which takes 23 cycles. One restart keeps
-                                gate_valid within 52 cycles of sym_valid, and
-                                messages at least 24 cycles apart never cause
-                                two. Four messages 20 cycles apart gave
-                                gate_valid 88 cycles after sym_valid. The
-                                interface states the bound without a
-                                condition. Open: a minimum spacing of SSB
-                                messages for one channel, or a looser bound,
-                                must be stated.
-a waiting transform can miss    A window that closes while the other half's
-the 7,000-cycle requirement     transform runs waits for it (section 13.6).
-                                Its last RB power leaves 5,623 cycles plus the
-                                wait after its close, more than the 7,000 of
-                                interface section 8 once the wait passes
-                                1,377 cycles, that is for a window placed less
-                                than about 520 samples after the start of an
-                                open one. Only a start count places windows
-                                so. A window placed 300 samples behind gave
-                                8,801 cycles. Open: the requirement needs an
-                                exception, or the design an answer.
+a drop after a loss of lock     Section 3.8 drops window k+2 when a loss of
+                                lock at window k follows a drift of more than
+                                328 samples. No run drives such a drift, which
+                                takes about 100 windows. The case was worked
+                                through a simulation of the partition's
+                                capture and tracker alone, outside the
+                                testbench.
 sample FIFO full flag           It cannot rise under the clocking of section
                                 9, so no run shows what the partition does
                                 when it is full.

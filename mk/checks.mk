@@ -223,24 +223,37 @@ check-clock-slew-bad: clock-bad-case
 # ------------------------------------------------------------------------------
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --threads $(CHECK_THREADS)
 
+# Flops of each chain, as the specification gives them (section 11). The
+# top's list holds the partitions' chains first.
+CHANNEL_CHAIN_FLOPS ?= 1256,1256,1256,1255
+TOP_OWN_CHAIN_FLOPS ?= 1349,1349,1349,1347
+TOP_CHAIN_FLOPS     ?= $(subst $(space),$(comma),$(strip $(foreach copy,0 1 2 3,$(CHANNEL_CHAIN_FLOPS)))),$(TOP_OWN_CHAIN_FLOPS)
+comma := ,
+space := $(subst ,, )
+
 .PHONY: check-scan-shift-channel check-scan-shift-top check-scan-shift-bad
 check-scan-shift-channel:
 	$(SCAN_SHIFT) --level rtsa_channel --netlist $(CHANNEL_FINAL_NETLIST) --chains 4 \
-	  --clock clk_core --clock clk_smp --out $(CHECKS_OUT)/scan_shift_channel
+	  --flops $(CHANNEL_CHAIN_FLOPS) --clock clk_core --clock clk_smp --out $(CHECKS_OUT)/scan_shift_channel
 
 check-scan-shift-top:
 	$(SCAN_SHIFT) --level rtsa_top --netlist $(TOP_FINAL_NETLIST) --module $(CHANNEL_FINAL_NETLIST) \
-	  --chains 20 --clock scan_clk --out $(CHECKS_OUT)/scan_shift_top
+	  --chains 20 --flops $(TOP_CHAIN_FLOPS) --clock scan_clk --out $(CHECKS_OUT)/scan_shift_top
 
 # Chain 2 of the case holds a flop whose SE is tied low, so it takes D in
 # shift. The other chains carry a lockup latch, mixed thresholds and an
-# inverter at the output, and must pass.
+# inverter at the output, and must shift. The lengths given for the case
+# make chain 1 one flop short of its 3.
 check-scan-shift-bad:
 	$(call expect_failure,scan_chain_stuck,^FAIL  chain 2 ,\
 	  $(SCAN_SHIFT) --level rtsa_channel --netlist tests/cases/scan_chain_stuck/rtsa_channel.v --chains 4 \
-	  --clock clk_core --clock clk_smp --out $(CHECKS_OUT)/bad/scan_chain_stuck)
+	  --flops 3$(comma)2$(comma)3$(comma)1 --clock clk_core --clock clk_smp --out $(CHECKS_OUT)/bad/scan_chain_stuck)
 	@for chain in 0 1 3; do grep -q "^PASS  chain $$chain " $(CHECKS_OUT)/bad/scan_chain_stuck.log \
-	  || { echo "scan_chain_stuck: chain $$chain should pass"; exit 1; }; done
+	  || { echo "scan_chain_stuck: chain $$chain should shift"; exit 1; }; done
+	@grep -q "^FAIL  chain 1  *3 flops, the specification gives 2" $(CHECKS_OUT)/bad/scan_chain_stuck.log \
+	  || { echo "scan_chain_stuck: chain 1's length should fail"; exit 1; }
+	@test $$(grep -c "^FAIL  chain" $(CHECKS_OUT)/bad/scan_chain_stuck.log) -eq 2 \
+	  || { echo "scan_chain_stuck: more than chain 2 and chain 1's length failed"; exit 1; }
 
 # The same run on the final netlists, with the kit's cell models.
 .PHONY: check-reset-netlist

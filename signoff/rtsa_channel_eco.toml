@@ -17,3 +17,20 @@ gds   = "build/eco/rtsa_channel/layout/results/asap7/rtsa_channel/base/6_final.g
 start  = "build/flow/rtsa_channel/layout/results/asap7/rtsa_channel/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the top and its hand-off views depend on the partition's ports, pin shapes and outline, and its clock tree is balanced against the top's"
+
+# The patch (build/eco/rtsa_channel/eco_patch.tcl) makes 113 cells, cuts 85
+# gates from their nets and connects 482 nets. Repair may add a quarter as
+# many buffers again, each cut gate takes at most two more gates of its
+# fan-in with it, and the router may reroute a neighbour for each net that it
+# routes.
+[[goal]]
+figure = "cells_added"
+max    = 141
+
+[[goal]]
+figure = "cells_removed"
+max    = 255
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 964

@@ -28,4 +28,23 @@ lib  = { slow = "build/eco/rtsa_top/partition/rtsa_channel_SS.lib", typical = "b
 [frozen]
 start  = "build/top_flow/layout/results/asap7/rtsa_top/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the die's ports, pin shapes and outline are fixed by chip integration, and the clock tree keeps its balance apart from the four new gate registers"
+except = ["u_gate.g_channel[0].period_kept$_DFFE_PP_", "u_gate.g_channel[1].period_kept$_DFFE_PP_",
+          "u_gate.g_channel[2].period_kept$_DFFE_PP_", "u_gate.g_channel[3].period_kept$_DFFE_PP_"]
+reason = "the die's ports, pin shapes and outline are fixed by chip integration, and the clock tree keeps its cells and places; the four new gate registers join it as sinks on their neighbours' leaf nets"
+
+# The patch (build/eco/rtsa_top/eco_patch.tcl) makes 264 cells, four of them
+# registers, cuts 88 gates from their nets and connects 807 nets. Repair may
+# add a quarter as many buffers again, each cut gate takes at most two more
+# gates of its fan-in with it, and the router may reroute a neighbour for
+# each net that it routes.
+[[goal]]
+figure = "cells_added"
+max    = 330
+
+[[goal]]
+figure = "cells_removed"
+max    = 264
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1614
