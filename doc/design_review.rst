@@ -190,7 +190,7 @@ P-6    medium    SSB messages for one channel that reach   Fixed in release 1.1 
                  gave gate_valid 88 cycles after           kept for the next window.
                  sym_valid, against 64.
 
-P-7    medium    A transform that waits for the other      Fixed in release 1.1 (section 4): a       test=races, r14
+P-7    medium    A transform that waits for the other      Fixed in release 1.1 (section 4): a       test=ssb_start, r14
                  half's exceeds 7,000 cycles when a start  window that starts less than 768 samples
                  count places a window within about 520    after an open one is not opened, so no
                  samples of an open one (8,801 cycles at   transform waits.
@@ -223,19 +223,19 @@ E-1    high      After the tracked timing has drifted      The tracker's loss-of
                  chain stayed on the grid and every one
                  of its windows was dropped.
 
-E-2    medium    The testbench's CYCLES check still        The check expects no transform for such   test=races
-                 expected a transform, after a wait, for   a window, and the new rule's cases are
-                 a window placed 684 samples behind an     checked (specification 14.2).
+E-2    medium    The testbench's CYCLES check still        The check of that window is removed, and  test=races, test=ssb_start
+                 expected a transform, after a wait, for   ssb_start checks the new rule at 100 to
+                 a window placed 684 samples behind an     768 samples (specification 14.2).
                  open one, which the new rule drops.
 
-E-3    low       After a dropped window STATUS[15:8] reads Specified: the field shows the last       interface section 11
-                 0, not the correction of the last closed  window judged by the tracker, 0 for one
-                 window.                                   that was not opened. Release 1.0 did the
+E-3    low       After a dropped window, STATUS[15:8]      Specified: the field shows the last       interface section 11
+                 reads 0, not the correction of the last   window judged by the tracker, 0 for one
+                 closed window.                            that was not opened. Release 1.0 did the
                                                            same for a window that ran as a ghost.
 
-E-4    low       Specification 7.1 gave 29 cycles for     Corrected: 29 cycles with timing valid,   test=races
-                 every decision, but one without timing    4 without, TDD read 27 cycles after
-                 valid replies after 4.                    sym_valid.
+E-4    low       Specification 7.1 gave 29 cycles for      Corrected: 29 cycles with timing valid,   test=races, 29 cycles only;
+                 every decision, but one without timing    4 without, TDD read 27 cycles after       no run checks the 4-cycle
+                 valid replies after 4.                    sym_valid.                                reply
 
 E-5    low       Section 14.3 still listed P-6 and P-7 as  Moved to the closed findings.             specification 14.3
                  open.

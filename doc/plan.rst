@@ -1000,7 +1000,9 @@ workload            model case, sustained load on four channels, the
 dr1_step, pullin    model cases, timing steps and pull-in, lock
 fullscale,          model cases, full-scale tones, loaded and empty RBs,
 dynamic_range       saturation
-ssb_start, tdd_gap  model cases, start near a period boundary, silent windows
+ssb_start, tdd_gap  model cases, start near a period boundary, silent windows;
+                    in ssb_start then start counts that place a window 100 to
+                    768 samples behind an open one (section 14.2)
 resets              each reset alone and all together at minimum length, scan
                     shift, rst_cfg_n with a twiddle read pending
 readout_reset       core reset during a stalled readout
@@ -1012,9 +1014,9 @@ races               requests that meet (section 14.2)
 14.2 Timing rules checked at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run races checks the rules below. In it, channels 0 and 1 get the same
-samples on sample clocks of the same phase, so that their partitions run
-alike to the cycle.
+The runs races and ssb_start check the rules below. In races, channels 0 and
+1 get the same samples on sample clocks of the same phase, so that their
+partitions run alike to the cycle.
 
 ==============================  ==============================================
 rule                            check
@@ -1027,35 +1029,51 @@ counted once (interface 12.1)   windows is read while its RB powers arrive.
                                 channel 1's entry, which no readout met. The
                                 reads met the updates at every offset from -6
                                 to +6 cycles.
-gate_valid within 64 cycles     Two SSB messages renumber a window of
-of sym_valid (interface 7)      channel 2. The first reaches the gate just
-                                after sym_valid and may be taken. The second
-                                reaches it 62 cycles after sym_valid, which a
-                                decision that replies within 64 cycles has
-                                passed, and must not be taken.
+gate decision and PERIOD        Channels 2 and 3, and 0 and 1 together, get
+(interface 12.3)                SSB messages at t + 0 to t + 29 (one per
+                                decision), four 20 cycles apart (t to t + 60),
+                                in every cycle for one channel, and in every
+                                cycle for the four channels in turn. Each
+                                message moves the numbering by whole symbols.
+                                The symbol of each window must hold RB powers,
+                                the symbol that any other PERIOD value would
+                                give must be empty, and PERIOD[c] must read
+                                the stepped value or the unstepped count of
+                                the last message taken at t + 2 or later. A
+                                decision that used a message taken at t + k
+                                puts gate_valid k + 5 or more cycles after
+                                sym_valid.
 CYCLES (section 13.6)           Exactly 5,623 for each window of channels 0
                                 and 1 after a clear at its close, on both
                                 halves, and after a clear 2 to 4 cycles ahead
                                 of the cycle in which RB 65 enters the count.
-                                5,623 plus the wait, known to one cycle from
-                                the sample clock, for a window of channel 3
-                                that a start count has placed 684 samples
-                                after the start of an open one.
+window spacing (section 3.8)    In ssb_start a start count places a window
+                                100, 300, 301, 520, 548, 700, 767 or 768
+                                samples behind an open one, reaching the
+                                partition from 4 cycles before to 3 cycles
+                                after the last ring write of the window ahead,
+                                which is gated off. CYCLES is exactly 5,623
+                                for the open and the next window,
+                                STATUS.overrun is set below 768 samples and
+                                stays clear after W1C for the next window, and
+                                the dropped window's symbol stays empty.
 ==============================  ==============================================
 
-The testbench sees neither sym_valid nor gate_valid. It probes the moment of
-the gate's decision (interface 12.3), so a reply held back after a decision
-that was made in time is seen by no port until it misses the window's close.
-The testbench places its requests with the latencies of the frozen RTL given
-in the following table, measured once with an instrumented copy of the
-testbench.
+The testbench sees neither sym_valid nor gate_valid. It times its SSB
+messages from the clk_smp edges that take a window's samples, and infers a late
+reply from the PERIOD value that a decision used. It places its requests with
+the latencies of the RTL given in the following table, measured once with an
+instrumented copy of the testbench.
 
 ==========================================================  ======
 latency                                                     cycles
 ==========================================================  ======
-first sample of a window on smp_iq to sym_valid             20
-SSB message driven to its use by the gate                   3
-gate decision to gate_valid                                 2
+first clk_core edge after the clk_smp edge that takes a     6
+window's second sample, to sym_valid
+first clk_core edge after the clk_smp edge that takes a     29
+window's last sample, to its last ring write
+SSB message's cycle to start_valid at the partition         2
+SSB message's cycle to PERIOD[c] holding it                 3
 last sample of a window on smp_iq to its first grid update  5,272
 cfg_req rising to a partition register write                15
 last sample of a window on smp_iq to RB 65 entering CYCLES  5,657
@@ -1070,7 +1088,8 @@ that four messages 20 cycles apart gave gate_valid 88 cycles after
 sym_valid. A transform that waited for the other half's exceeded 7,000
 cycles when a start count placed a window less than about 520 samples
 behind an open one (8,801 cycles at 300 samples). Sections 3.8, 7.1 and 13.6
-give the rules that close them, and the run races checks both.
+give the rules that close them, and the runs races and ssb_start check them
+(section 14.2).
 
 The findings that stay open are listed in the following table.
 

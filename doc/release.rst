@@ -1,14 +1,79 @@
 .. ============================================================================
-.. release.rst : Crosswind-RTSA release 1.0
+.. release.rst : Crosswind-RTSA releases 1.1 and 1.0
 .. ============================================================================
 
 ================================
-Crosswind-RTSA release 1.0
+Crosswind-RTSA releases
 ================================
 
------------
-1 Contents
------------
+-----------------
+1 Release 1.1
+-----------------
+
+1.1 Contents
+~~~~~~~~~~~~
+
+Release 1.1 closes two functional faults of release 1.0 that its own
+testbench found (design review P-6 and P-7), as an ECO on the routed 1.0
+databases of both levels. The RTL change is three patches in eco/: the
+window spacing rule of the partition's capture (specification 3.8), the
+fixed-length gate decision of the top (interface 12.3), and the tracker's
+loss-of-lock move, which the review of the change asked for (design review
+E-1). make applies them to a copy of the frozen RTL and testbench, which
+stay as they are, and still rebuilds the 1.0 databases exactly: the 1.0
+final DEFs built on the way have the SHA-256 sums of run r11.
+
+The ECO is a scripted stage on each level's routed 1.0 database
+(flow/scripts/eco.tcl). scripts/eco_patch.py compares the routed netlist
+with the netlist synthesized from the patched RTL, finds the nets whose new
+function repairs every changed register, builds that logic from new cells
+and proves the patch on every endpoint that it reaches. The stage applies
+the edits, removes the gates left without loads, places the new cells
+legally beside their logic with every other cell held, repairs setup and
+hold, routes only the changed nets, extracts, repairs once more where the
+extracted wires need it, and writes the database, DEF, netlist, SPEF and
+GDS. The top's ECO times against the ECO'd partition's views.
+
+1.2 Ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No port, pin, pin shape or outline changes at either level, which the
+sign-off command's frozen check confirms against the 1.0 layouts. The
+changes seen at the ports and registers are listed below.
+
+======================  =======================================================
+item                    change in release 1.1
+======================  =======================================================
+gate_valid              29 cycles after sym_valid (4 without timing valid),
+                        whatever SSB messages arrive (interface 7, 12.3)
+PERIOD[c]               a message taken after the decision has read PERIOD is
+                        kept, unstepped, for the next window
+STATUS.overrun          also set for a window that starts less than 768
+                        samples after an open one (specification 3.8)
+STATUS[15:8]            0 after a window that was not opened (interface 11)
+CYCLES                  5,623, or 5,624 after a twiddle access; no transform
+                        waits (specification 13.6)
+top registers           four new flops, u_gate.g_channel[c].period_kept, each
+                        a scan flop in the top's chain 18 or 19
+======================  =======================================================
+
+1.3 Items of release 1.0 that it closes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Repeated SSB messages for one channel no longer delay the gate's reply
+  past its 64-cycle bound (P-6, checked by the run races).
+- No transform exceeds 7,000 cycles, whatever the start count (P-7, checked
+  by the run ssb_start).
+
+The run record, the sign-off figures and the items that stay open are in
+run r15 and in the README.
+
+-----------------
+2 Release 1.0
+-----------------
+
+2.1 Contents
+~~~~~~~~~~~~
 
 Release 1.0 is Crosswind-RTSA at full size in ASAP7 at 1.0 GHz: rtsa_top with
 four copies of the hardened partition rtsa_channel, 125,252 synthesized cells
@@ -31,20 +96,20 @@ specification            doc/plan.rst, doc/interface.rst
 design review            doc/design_review.rst
 integration notes        doc/integration.rst
 run records              runs/ (r13 is the release run)
-hand-off views           build/handoff, made by ``make`` (not committed)
+hand-off views           build/handoff, made by ``make`` at dceb363 (not committed)
 =======================  ===================================================
 
 The hand-off folder holds, for each level, the GDS, the LEF, Liberty and SPEF
 at SS, TT and FF, the final netlist, an SDC of each mode and corner that
 reads without the sign-off command's helper, and the hold-buffer report.
 
-----------------
-2 How to rebuild
-----------------
+2.2 How to rebuild
+~~~~~~~~~~~~~~~~~~
 
-Each command below runs from a clean checkout with build/ empty. The flow
-pins its thread count (THREADS, default 8), and a rebuild gives the same
-DEF at every stage.
+Each command below runs from a clean checkout of commit dceb363 with build/
+empty. The flow pins its thread count (THREADS, default 8), and a rebuild
+gives the same DEF at every stage. From release 1.1 on, ``make handoff-1.0``
+and ``make signoff-1.0`` give the same results from the current checkout.
 
 =====================  ============================================================  ===========
 command                result                                                        time (r13)
@@ -56,9 +121,8 @@ command                result                                                   
                        equivalence, early sign-off, failing cases)
 =====================  ============================================================  ===========
 
--------------
-3 Open items
--------------
+2.3 Open items
+~~~~~~~~~~~~~~
 
 signoff/pending has no row. The items below stay open in this release.
 

@@ -17,14 +17,17 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
-# Steps run in order and the first failure stops the run. They check what
-# release 1.1 ships: the bench, coverage and mutants of the patched RTL, the
-# partition's 1.0 flow with its placement rules, the partition's ECO proved
-# against the patched RTL, and the early sign-off of both ECO'd levels, the
-# top on its patched netlist. The 1.0 RTL's bench and the 1.0 placement's
-# own proof are left to make signoff-1.0.
+# The function and layout steps run side by side, each in order, and the
+# first failure stops its side. They check what release 1.1 ships: the bench,
+# coverage and mutants of the patched RTL, the partition's 1.0 flow with its
+# placement rules, the partition's ECO proved against the patched RTL, and
+# the early sign-off of both ECO'd levels, the top on its patched netlist.
+# The 1.0 RTL's bench runs in make signoff-1.0, and the proof of the 1.0
+# placement stays as make equiv-channel.
 .PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+ci:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
 	$(MAKE) --no-print-directory eco-source
