@@ -274,3 +274,16 @@ ECO_CHANNEL_BAD := $(EQUIV_BUILD)/rtsa_channel_eco_bad
 .PHONY: equiv-eco-channel-bad
 equiv-eco-channel-bad: equiv-eco-channel
 	$(call equiv_bad,$(ECO_CHANNEL_EQUIV),$(ECO_CHANNEL_BAD))
+
+# ------------------------------------------------------------------------------
+# Pictures of the ECO'd layouts
+# ------------------------------------------------------------------------------
+.PHONY: eco-pictures
+eco-pictures: eco-top
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	CHANNEL_DEF=$(ECO_CHANNEL_RESULTS)/6_final.def PICTURE=$(abspath $(ECO_CHANNEL))/routed.png \
+	  openroad -exit flow/scripts/channel_picture.tcl > $(ECO_CHANNEL)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TOP_DEF=$(ECO_TOP_RESULTS)/6_final.def \
+	  CHANNEL_LEF=$(ECO_PARTITION_VIEWS)/rtsa_channel.lef PICTURE=$(abspath $(ECO_TOP))/routed.png \
+	  $(PICTURE_TOOL) -gui -exit -no_splash flow/scripts/top_picture.tcl > $(ECO_TOP)/picture.log 2>&1
+	@echo "pictures: $(ECO_CHANNEL)/routed.png $(ECO_TOP)/routed.png"
