@@ -105,7 +105,7 @@ eco-patch-channel: eco-synth-channel gds-channel
 	    --out $(ECO_CHANNEL)/eco_patch.tcl > $(ECO_CHANNEL)/eco_patch.log && \
 	  grep -v "^changed endpoint" $(ECO_CHANNEL)/eco_patch.log)
 
-eco-channel: eco-patch-channel
+eco-channel: eco-patch-channel views-channel
 	$(call if_changed,$(ECO_BUILD)/stamps/eco-channel.sha,\
 	  $(CHANNEL_RESULTS)/6_final.odb $(ECO_CHANNEL)/eco_patch.tcl $(ECO_FLOWS) $(CHANNEL_SDC) $(CHANNEL_VIEWS)/rtsa_channel_SS.spef,\
 	  rm -rf $(ECO_CHANNEL_WORK) && \
