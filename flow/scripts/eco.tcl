@@ -13,7 +13,7 @@ define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
     foreach kind {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_2[12]*.lib*]
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_2\[12\]*.lib*]
     }
     read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
   }
