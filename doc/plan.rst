@@ -686,6 +686,18 @@ scan_in/out[19:16]  the top's own chains
 
 In the RTL scan_out is tied 0. The chains are stitched in layout.
 
+The chains hold the flops given in the following table, lockup latches
+aside. The four copies of the partition have equal chains. The ECO of
+release 1.1 adds four flops at the top (u_gate.g_channel[c].period_kept),
+each linked into the chain of a flop that feeds it, right after that flop.
+
+==================  ==============================  ==============================
+chain               release 1.0                     release 1.1
+==================  ==============================  ==============================
+partition, 0 to 3   1,256  1,256  1,256  1,255      1,256  1,256  1,256  1,255
+top, 16 to 19       1,349  1,349  1,349  1,347      1,349  1,349  1,350  1,350
+==================  ==============================  ==============================
+
 ----------------------------
 12 Floorplan and clocking
 ----------------------------
@@ -1118,6 +1130,9 @@ opened                          Windows of one placement end about 1,096
                                 samples apart, so only a start count with a
                                 WINDOW change between two windows could bring
                                 that about.
+partition mutant: bit 2 of the  Not analysed. The mutant of the release 1.1
+incremented CYCLES count of     draw survives every run, races included,
+half 1 inverted                 although races checks CYCLES of both halves.
 scan in the testbench           The testbench checks only that scan_out is
                                 known. The chains are shifted by the
                                 project's scan check on the final netlists.
@@ -1167,7 +1182,17 @@ for event_start                            writes its own start into its
                                            chain waits for the tracker
                                            meanwhile, except that of a window
                                            left behind by a placement, which
-                                           places nothing.
+                                           places nothing. Release 1.1 adds
+                                           the event that a window dropped
+                                           by the spacing rule posts at
+                                           once, and this case was not
+                                           worked through again for it.
+partition, tracker: event_taken            With H = 4 the lane counter wraps
+inverted where it clears the lane          to 0 after the last lane, and an
+counter                                    event that skips the scan leaves
+                                           it at 0, so it is already 0 in
+                                           IDLE and the clear never changes
+                                           it.
 partition, sequencer: newest_valid stuck   Only a gate reply that arrives
 at 1                                       after a sample reset, for a window
                                            opened just before it, is then
