@@ -191,7 +191,7 @@ class Signed:
 
     def sign_all(self):
         nets = set(self.level.drivers) | set(self.level.loads)
-        for net in nets:
+        for net in sorted(nets):
             self.by_signature[self.signature(net)].append(net)
 
 
@@ -203,7 +203,7 @@ def endpoints(level, signed):
             for pin in master.inputs():
                 if pin in instance.pins:
                     yield name, pin
-    for bit, net in level.port_nets.items():
+    for bit in level.port_nets:
         if level.module.ports.get(bit.split("[")[0]) == "output":
             yield "", bit
 
@@ -225,8 +225,6 @@ class Patch:
         self.rewired = 0
         self.redriven = 0
         self.counter = 0
-        self.new_registers = []
-        self.layout_signatures = {}
         self.exclude = set()
         self.ref_lines = []
 
@@ -350,12 +348,10 @@ class Patch:
         if old_driver is not None:
             self.used_hints.add(hint)
             old_name, old_pin = old_driver
-            old_master = self.old.level.master(old_name)
             target = self.ref(self.layout.net(old_name, old_pin))
             self.memo[new_net] = target
             # a new gate takes over the old gate's net
             self.redriven += 1
-            self.layout_signatures[target] = signature
             self.lines.append(f"eco_cut {tcl_word(layout_name(old_name))} {old_pin}")
             cell = self.new_cell(master.name)
             self.lines.append(f"eco_join {cell} {out_pin} {target}")
@@ -457,7 +453,6 @@ def build_patch(args, old, new, masters):
         output = patch.new_net()
         patch.memo[instance.pins["QN"]] = output
         patch.lines.append(f"eco_join {tcl_word(cell)} QN {output}")
-        patch.new_registers.append(name)
 
     for name, pin in endpoints(new.level, new):
         if pin in CLOCK_PINS:
@@ -543,7 +538,7 @@ def build_patch(args, old, new, masters):
 # ------------------------------------------------------------------------------
 # Proof
 # ------------------------------------------------------------------------------
-ATTEMPTS = 12
+ATTEMPTS = 20
 PROOF_SECONDS = 900
 
 
@@ -779,8 +774,9 @@ def rectification_points(old, new, changed, usable, cone_limit=3000, candidates=
 
     while remaining:
         name, pin, new_net, old_net = remaining[0]
-        points_in = [net for net in fanin_nets(old, old_net, 24) if usable(net)]
-        wanted = [net for net in fanin_nets(new, new_net, 24)
+        # sorted first, so that ties fall the same way in every run
+        points_in = [net for net in sorted(fanin_nets(old, old_net, 24)) if usable(net)]
+        wanted = [net for net in sorted(fanin_nets(new, new_net, 24))
                   if new.signature(net) not in old.by_signature
                   and new.signature(net) ^ MASK not in old.by_signature]
         wanted.sort(key=lambda net: sum(1 for item in fanin_nets(new, net, 24)
