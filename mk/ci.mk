@@ -18,16 +18,23 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # Landing checks
 # ------------------------------------------------------------------------------
 # The function and layout steps run side by side, each in order, and the
-# first failure stops its side. They check what release 1.1 ships: the bench,
-# coverage and mutants of the patched RTL, the partition's 1.0 flow with its
-# placement rules, the partition's ECO proved against the patched RTL, and
-# the early sign-off of both ECO'd levels, the top on its patched netlist.
-# The 1.0 RTL's bench runs in make signoff-1.0, and the proof of the 1.0
-# placement stays as make equiv-channel.
+# first failure stops its side. The layout flow is not safe for parallel
+# make, so the two sides are two make runs, and the function log is printed
+# at the end. They check what release 1.1 ships: the bench, coverage and
+# mutants of the patched RTL, the partition's 1.0 flow with its placement
+# rules, the partition's ECO proved against the patched RTL, and the early
+# sign-off of both ECO'd levels, the top on its patched netlist. The 1.0
+# RTL's bench runs in make signoff-1.0, and the proof of the 1.0 placement
+# stays as make equiv-channel.
 .PHONY: ci ci-function ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$function; function_status=$$?; \
+	echo "---- function checks"; cat $(CI_OUT)/function.log; \
+	test $$layout -eq 0 -a $$function_status -eq 0
 
 ci-function:
 	$(MAKE) --no-print-directory eco-source
