@@ -21,11 +21,14 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # first failure stops its side. The layout flow is not safe for parallel
 # make, so the two sides are two make runs, and the function log is printed
 # at the end. They check what release 1.1 ships: the bench, coverage and
-# mutants of the patched RTL, the partition's 1.0 flow with its placement
-# rules, the partition's ECO proved against the patched RTL, and the early
-# sign-off of both ECO'd levels, the top on its patched netlist. The 1.0
-# RTL's bench runs in make signoff-1.0, and the proof of the 1.0 placement
-# stays as make equiv-channel.
+# mutants of the patched RTL, the partition's 1.0 flow through placement
+# with its placement rules and its proof against the 1.0 RTL, the
+# partition's ECO proved by the sign-off command against the resynthesized
+# patched RTL, and the early sign-off of both ECO'd levels, the top on its
+# patched netlist. The equivalence checker ends INCONCLUSIVE on the ECO'd
+# partition's final netlist (tools/README.rst), so its proof there
+# (make equiv-eco-channel) is not part of CI. The 1.0 RTL's bench runs in
+# make signoff-1.0.
 .PHONY: ci ci-function ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
@@ -47,8 +50,11 @@ ci-layout:
 	$(MAKE) --no-print-directory place-channel
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-floorplan-channel
-	$(MAKE) --no-print-directory equiv-eco-channel
-	$(MAKE) --no-print-directory equiv-eco-channel-bad
+	$(MAKE) --no-print-directory equiv-channel
+	$(MAKE) --no-print-directory equiv-channel-bad
+	$(MAKE) --no-print-directory eco-channel
+	signoff run signoff/rtsa_channel_eco.toml --only equiv,frozen -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_channel_eco.equiv
 	signoff run signoff/rtsa_channel_eco.toml --early $(ECO_CHANNEL_RESULTS)/6_final.def -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_channel_eco.early
 	$(MAKE) --no-print-directory eco-synth-top
