@@ -75,8 +75,9 @@ mkdir -p $(ECO_$1_RESULTS) && \
 ECO_RESULTS=$(abspath $(ECO_$1_RESULTS)) ECO_START=$(ECO_$1_START) ECO_SDC=$(ECO_$1_SDC) \
 ECO_SPEF_SS=$(ECO_$1_SPEF_SS) ECO_SPEF_FF=$(ECO_$1_SPEF_FF) \
 ECO_MACRO_LIBS_SS="$(ECO_$1_LIBS_SS)" ECO_MACRO_LIBS_FF="$(ECO_$1_LIBS_FF)" ECO_PATCH=$(ECO_$1)/eco_patch.tcl \
-ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(ECO_$1_TOP_LAYER) \
-FILL_CELLS="$(ECO_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
+ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=$(ECO_$1_SLEW_MARGIN) ECO_CAP_MARGIN=20 \
+MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(ECO_$1_TOP_LAYER) \
+FILL_CELLS="$(ECO_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) $(ECO_$1_OUTPUTS) \
 $(LAYOUT) -threads $(THREADS) -exit flow/scripts/eco.tcl > $(ECO_$1_RESULTS)/eco.log 2>&1 \
   || { tail -20 $(ECO_$1_RESULTS)/eco.log; false; }
 endef
@@ -94,6 +95,9 @@ ECO_CHANNEL_SPEF_FF   = $(CHANNEL_VIEWS)/rtsa_channel_FF.spef
 ECO_CHANNEL_LIBS_SS   = $(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_LIB_DIR)/fakeram7_256x32.lib
 ECO_CHANNEL_LIBS_FF   = $(ECO_CHANNEL_LIBS_SS)
 ECO_CHANNEL_TOP_LAYER = M5
+ECO_CHANNEL_SLEW_MARGIN = 30
+# the partition's 320 ps slew limit less the flow's 30% margin, in ps
+ECO_CHANNEL_OUTPUTS     = ECO_OUTPUT_SLEW=224
 
 .PHONY: eco-patch-channel eco-channel
 eco-patch-channel: eco-synth-channel gds-channel
@@ -157,6 +161,7 @@ ECO_TOP_SPEF_FF   = $(TOP_OWN_VIEWS)/rtsa_top_FF.spef
 ECO_TOP_LIBS_SS   = $(ECO_LIB_DIR)/fakeram7_256x256.lib $(abspath $(ECO_PARTITION_VIEWS))/rtsa_channel_SS.lib
 ECO_TOP_LIBS_FF   = $(ECO_LIB_DIR)/fakeram7_256x256.lib $(abspath $(ECO_PARTITION_VIEWS))/rtsa_channel_FF.lib
 ECO_TOP_TOP_LAYER = M7
+ECO_TOP_SLEW_MARGIN = 20
 
 .PHONY: eco-patch-top eco-top
 eco-patch-top: eco-synth-top eco-partition-views gds-top views-top
