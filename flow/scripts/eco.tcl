@@ -29,6 +29,12 @@ set db    [ord::get_db]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# A partition's outputs drive the top's wires, which its own constraints do
+# not see, so their slew is held to the limit less the flow's margin.
+if {[info exists ::env(ECO_OUTPUT_SLEW)]} {
+  set_max_transition $::env(ECO_OUTPUT_SLEW) [all_outputs]
+}
 read_spef -corner slow $::env(ECO_SPEF_SS)
 read_spef -corner fast $::env(ECO_SPEF_FF)
 
@@ -283,13 +289,13 @@ global_connect
 # Timing repair and routing
 # ------------------------------------------------------------------------------
 # The routed nets keep their extracted parasitics, and the new nets count
-# their pins only. Repair meets setup with the flow's margin and hold with
-# 5 ps, less than the flow's, so that it does not reach into paths that the
-# edits left alone.
+# their pins only. Repair meets slew and capacitance with the flow's margins,
+# setup with the flow's margin and hold with 5 ps, less than the flow's, so
+# that it does not reach into paths that the edits left alone.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 proc repair {} {
-  repair_design
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   legalize_new
@@ -348,15 +354,13 @@ route_changed 1
 extract 1
 
 # A second round repairs what the extracted wires show, from a new snapshot.
-set setup_slack [sta::worst_slack -max]
-set hold_slack  [sta::worst_slack -min]
-if {$setup_slack < $::env(ECO_SETUP_MARGIN) / 2.0 || $hold_slack < 0} {
-  take_snapshot
-  global_route -start_incremental
-  repair
-  route_changed 2
-  extract 2
-}
+# It always runs, since the router also moves wires that the edits did not
+# touch, and a moved port net can pass its slew limit.
+take_snapshot
+global_route -start_incremental
+repair
+route_changed 2
+extract 2
 
 filler_placement $::env(FILL_CELLS)
 global_connect
