@@ -19,13 +19,14 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the top and its hand-off views depend on the partition's ports, pin shapes and outline, and its clock tree is balanced against the top's"
 
 # The patch (build/eco/rtsa_channel/eco_patch.tcl) makes 113 cells, cuts 85
-# gates from their nets and connects 482 nets. Repair may add a quarter as
-# many buffers again, each cut gate takes at most two more gates of its
-# fan-in with it, and the router may reroute a neighbour for each net that it
-# routes.
+# gates from their nets and connects 482 nets. The two repair rounds, the
+# second on the extracted wires with the outputs held to their slew limit,
+# may add half as many cells and nets again. Each cut gate takes at most two
+# more gates of its fan-in with it, and the router may reroute a neighbour
+# for each net that it routes.
 [[goal]]
 figure = "cells_added"
-max    = 141
+max    = 170
 
 [[goal]]
 figure = "cells_removed"
@@ -33,4 +34,4 @@ max    = 255
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 964
+max    = 1446

@@ -33,13 +33,14 @@ except = ["u_gate.g_channel[0].period_kept$_DFFE_PP_", "u_gate.g_channel[1].peri
 reason = "the die's ports, pin shapes and outline are fixed by chip integration, and the clock tree keeps its cells and places; the four new gate registers join it as sinks on their neighbours' leaf nets"
 
 # The patch (build/eco/rtsa_top/eco_patch.tcl) makes 264 cells, four of them
-# registers, cuts 88 gates from their nets and connects 807 nets. Repair may
-# add a quarter as many buffers again, each cut gate takes at most two more
-# gates of its fan-in with it, and the router may reroute a neighbour for
-# each net that it routes.
+# registers, cuts 88 gates from their nets and connects 807 nets. The two
+# repair rounds, the second on the extracted wires, may add half as many
+# cells and nets again. Each cut gate takes at most two more gates of its
+# fan-in with it, and the router may reroute a neighbour for each net that
+# it routes.
 [[goal]]
 figure = "cells_added"
-max    = 330
+max    = 396
 
 [[goal]]
 figure = "cells_removed"
@@ -47,4 +48,4 @@ max    = 264
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1614
+max    = 2421
