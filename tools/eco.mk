@@ -7,7 +7,7 @@
 ECO_BUILD   := build/eco
 ECO_SOURCE  := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FLOWS   := flow/scripts/eco.tcl scripts/eco_patch.py scripts/netlist.py
+ECO_FLOWS   := flow/scripts/eco.tcl scripts/eco_patch.py scripts/netlist.py tools/eco.mk
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -75,7 +75,7 @@ mkdir -p $(ECO_$1_RESULTS) && \
 ECO_RESULTS=$(abspath $(ECO_$1_RESULTS)) ECO_START=$(ECO_$1_START) ECO_SDC=$(ECO_$1_SDC) \
 ECO_SPEF_SS=$(ECO_$1_SPEF_SS) ECO_SPEF_FF=$(ECO_$1_SPEF_FF) \
 ECO_MACRO_LIBS_SS="$(ECO_$1_LIBS_SS)" ECO_MACRO_LIBS_FF="$(ECO_$1_LIBS_FF)" ECO_PATCH=$(ECO_$1)/eco_patch.tcl \
-ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=$(ECO_$1_SLEW_MARGIN) ECO_CAP_MARGIN=20 \
+ECO_SETUP_MARGIN=$(ECO_$1_SETUP_MARGIN) ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=$(ECO_$1_SLEW_MARGIN) ECO_CAP_MARGIN=20 \
 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(ECO_$1_TOP_LAYER) \
 FILL_CELLS="$(ECO_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) $(ECO_$1_OUTPUTS) \
 $(LAYOUT) -threads $(THREADS) -exit flow/scripts/eco.tcl > $(ECO_$1_RESULTS)/eco.log 2>&1 \
@@ -96,6 +96,10 @@ ECO_CHANNEL_LIBS_SS   = $(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_LIB_DIR)/fakeram
 ECO_CHANNEL_LIBS_FF   = $(ECO_CHANNEL_LIBS_SS)
 ECO_CHANNEL_TOP_LAYER = M5
 ECO_CHANNEL_SLEW_MARGIN = 30
+# The partition's views, written one corner a session, read its paths up to
+# 16 ps slower than the ECO stage's session with both corners (run r15), and
+# the top takes the views' minimum period, so setup is repaired to 25 ps.
+ECO_CHANNEL_SETUP_MARGIN = 25
 # the partition's 320 ps slew limit less the flow's 30% margin, in ps
 ECO_CHANNEL_OUTPUTS     = ECO_OUTPUT_SLEW=224
 
@@ -162,6 +166,7 @@ ECO_TOP_LIBS_SS   = $(ECO_LIB_DIR)/fakeram7_256x256.lib $(abspath $(ECO_PARTITIO
 ECO_TOP_LIBS_FF   = $(ECO_LIB_DIR)/fakeram7_256x256.lib $(abspath $(ECO_PARTITION_VIEWS))/rtsa_channel_FF.lib
 ECO_TOP_TOP_LAYER = M7
 ECO_TOP_SLEW_MARGIN = 20
+ECO_TOP_SETUP_MARGIN = 10
 
 .PHONY: eco-patch-top eco-top
 eco-patch-top: eco-synth-top eco-partition-views gds-top views-top
