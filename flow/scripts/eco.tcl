@@ -327,11 +327,15 @@ proc route_changed {round} {
     incr rerouted
   }
   puts "eco: round $round, $rerouted nets to route again"
+  if {$rerouted == 0} {
+    return 0
+  }
 
   global_route -end_incremental
   detailed_route -output_drc $out_dir/eco_route_drc_$round.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
+  return $rerouted
 }
 
 # Parasitics of the routed layout, read back so that the timer uses them.
@@ -353,14 +357,20 @@ repair
 route_changed 1
 extract 1
 
-# A second round repairs what the extracted wires show, from a new snapshot.
-# It always runs, since the router also moves wires that the edits did not
-# touch, and a moved port net can pass its slew limit.
-take_snapshot
-global_route -start_incremental
-repair
-route_changed 2
-extract 2
+# Further rounds repair what the extracted wires show, each from a new
+# snapshot, until a repair changes nothing. They always run, since the
+# router also moves wires that the edits did not touch, and a moved net can
+# pass its slew limit.
+for {set round 2} {$round <= 4} {incr round} {
+  take_snapshot
+  global_route -start_incremental
+  repair
+  if {[route_changed $round] == 0} {
+    global_route -end_incremental
+    break
+  }
+  extract $round
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
