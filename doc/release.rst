@@ -65,8 +65,8 @@ top registers           four new flops, u_gate.g_channel[c].period_kept, each
 - No transform exceeds 7,000 cycles, whatever the start count (P-7, checked
   by the run ssb_start).
 
-The run record, the sign-off figures and the items that stay open are in
-run r15 and in the README.
+Release 1.1 is not yet signed off. Run r15 records its sign-off runs, and
+signoff/pending and the README list what stays open.
 
 -----------------
 2 Release 1.0
