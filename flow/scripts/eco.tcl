@@ -321,6 +321,11 @@ proc route_changed {round} {
         }
       }
     }
+    # a repair can also drop the wires of a net that it changed in place
+    if {!$changed && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set changed 1
+    }
     if {!$changed} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
