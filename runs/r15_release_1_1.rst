@@ -80,8 +80,15 @@ second repair round's routing had moved its input net. The stage now
 repeats its repair rounds on the extracted wires until a round changes
 nothing, at most four (commit 30ecb36). A fifth copy of the build folder
 was brought to that commit, where the partition's stage ran four rounds
-(97, 13 and 5 nets in rounds 2 to 4). Its sign-off had not ended when this
-record was written.
+(97, 13 and 5 nets in rounds 2 to 4). The top's stage then stopped in the
+flow's last stage on an open net (RCX-0577): its third repair round had
+removed the wires of a net that it changed in place, while no pin or cell
+of that net had changed, so the round routed nothing. The stage now also
+routes every net that a repair left without wires (commit ae57300), and a
+sixth copy was brought to that commit; its sign-off had not ended when this
+record was written. The fourth run's top, on the layouts of 18b91fe, had
+passed its slack and electrical checks, the minimum period included, and
+every other check that had ended when it was stopped for the fifth run.
 
 The ECO figures of the partition in the fourth run, with the frozen check's
 counts, follow.
