@@ -15,12 +15,15 @@ synth = "build/eco/rtsa_top/synth/rtsa_top.v"
 def   = "build/eco/rtsa_top/layout/results/asap7/rtsa_top/base/6_final.def"
 gds   = "build/eco/rtsa_top/layout/results/asap7/rtsa_top/base/6_final.gds"
 
-# The ECO'd channel partition, with one timing view a corner
+# The ECO'd channel partition, with one timing view a corner. Its sign-off
+# runs under the configuration rtsa_channel_eco, whose report the levels
+# check reads.
 [[macro]]
-name = "rtsa_channel"
-lef  = "build/eco/rtsa_top/partition/rtsa_channel.lef"
-gds  = "build/eco/rtsa_top/partition/rtsa_channel.gds"
-lib  = { slow = "build/eco/rtsa_top/partition/rtsa_channel_SS.lib", typical = "build/eco/rtsa_top/partition/rtsa_channel_TT.lib", fast = "build/eco/rtsa_top/partition/rtsa_channel_FF.lib" }
+name   = "rtsa_channel"
+report = "build/signoff/rtsa_channel_eco/report.json"
+lef    = "build/eco/rtsa_top/partition/rtsa_channel.lef"
+gds    = "build/eco/rtsa_top/partition/rtsa_channel.gds"
+lib    = { slow = "build/eco/rtsa_top/partition/rtsa_channel_SS.lib", typical = "build/eco/rtsa_top/partition/rtsa_channel_TT.lib", fast = "build/eco/rtsa_top/partition/rtsa_channel_FF.lib" }
 
 # ------------------------------------------------------------------------------
 # ECO against the routed release 1.0 top
