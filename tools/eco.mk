@@ -132,7 +132,7 @@ ECO_PARTITION_VIEWS := $(ECO_TOP)/partition
 .PHONY: eco-views-channel eco-partition-views
 eco-views-channel: eco-channel
 	$(call if_changed,$(ECO_BUILD)/stamps/views-channel.sha,\
-	  $(ECO_CHANNEL_RESULTS)/6_final.def $(CHANNEL_SDC) flow/scripts/channel_views.tcl,\
+	  $(ECO_CHANNEL_RESULTS)/6_final.def $(ECO_CHANNEL_RESULTS)/6_final.gds $(CHANNEL_SDC) flow/scripts/channel_views.tcl,\
 	  rm -rf $(ECO_CHANNEL_VIEWS) && mkdir -p $(ECO_CHANNEL_VIEWS) && \
 	  for corner in $(CHANNEL_CORNERS); do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(ECO_CHANNEL_VIEWS) FLOW_HOME=$(FLOW_HOME) \
