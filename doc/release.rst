@@ -65,8 +65,10 @@ top registers           four new flops, u_gate.g_channel[c].period_kept, each
 - No transform exceeds 7,000 cycles, whatever the start count (P-7, checked
   by the run ssb_start).
 
-Release 1.1 is not yet signed off. Run r15 records its sign-off runs, and
-signoff/pending and the README list what stays open.
+Release 1.1 is signed off: run r15 gave SIGNOFF PASS at both levels at
+commit b80582c, on layouts whose DEFs equal those of commit ae57300, and
+every project check passed on those layouts. The README lists what stays
+open.
 
 -----------------
 2 Release 1.0

@@ -84,46 +84,80 @@ was brought to that commit, where the partition's stage ran four rounds
 flow's last stage on an open net (RCX-0577): its third repair round had
 removed the wires of a net that it changed in place, while no pin or cell
 of that net had changed, so the round routed nothing. The stage now also
-routes every net that a repair left without wires (commit ae57300), and a
-sixth copy was brought to that commit; its sign-off had not ended when this
-record was written. The fourth run's top, on the layouts of 18b91fe, had
-passed its slack and electrical checks, the minimum period included, and
-every other check that had ended when it was stopped for the fifth run.
+routes every net that a repair left without wires (commit ae57300). A
+sixth copy was brought to that commit; the top's stage ran four rounds (9,
+1 and 1 nets in rounds 2 to 4), and the partition's sign-off failed one
+item of its electrical check: the pending list still named the slew item,
+which now passed, and the command fails a row under which nothing fails.
+The run was stopped, the pending list was emptied (commit 827f8c3), and a seventh copy
+of the same layouts ran the sign-off and the checks:
 
-The ECO figures of the partition in the fourth run, with the frozen check's
-counts, follow.
+.. code-block:: text
 
-==========================  =========  =========
-figure                      goal       18b91fe
-==========================  =========  =========
-cells added                 170        151
-cells removed               255        100
-cells resized               -          42
-cells moved                 -          1
-nets rerouted               1,446      956
-==========================  =========  =========
+   SIGNOFF PASS rtsa_channel-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rtsa_channel: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL rtsa_top-eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+   every check passed
 
-The partition's slacks in the sign-off command before (run r13, release
-1.0) and after the ECO (fourth run) follow, in ps.
+The top's levels check looks for the partition's run under its own name, and
+the partition's ECO runs as rtsa_channel-eco, so the top's [[macro]] now
+names that run's report (commit 49a22db). The top's sign-off, run again on
+the same layouts, still failed its levels check, because the partition's
+GDS that the top reads was an older copy: a rerun of the partition's ECO
+had given the same DEF and a GDS that differed only in its date stamps, and
+the views step, which the DEF alone started, had not copied it. That step
+now starts on the GDS too (commit b80582c). Since that commit changed the
+ECO stages' settings file, make ran both ECO stages again in the same
+folder; they gave DEFs equal to those of ae57300 (SHA-256 1bb3671f... for
+the partition, eb66fe2d... for the top), with new GDS date stamps. Both
+levels were then signed off again, partition first, as ``make signoff``
+runs them:
 
-================  =========  =========  =========  =========
-corner, func      setup 1.0  setup 1.1  hold 1.0   hold 1.1
-================  =========  =========  =========  =========
-SS                +41.4      +41.4      +42.9      +42.9
-TT                +281.6     +266.7     +27.7      +27.7
-FF                +345.5     +318.2     +16.3      +16.5
-================  =========  =========  =========  =========
+.. code-block:: text
 
-The worst hold of all modes and corners was +14.7 ps in release 1.0 and
-+14.9 ps after the ECO, both in shift at FF. The top's figures come from the
-first run (layouts of 48ec373): setup +26.2 ps and hold +12.4 ps as in
-release 1.0, 291 cells added, 232 removed and 856 nets rerouted, within its
-goals of 396, 264 and 2,421. Every project check passed in the first run,
-the top's chains 18 and 19 holding 1,350 flops each after the ECO.
+   SIGNOFF PASS rtsa_channel-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rtsa_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The ECO figures of the release's layouts follow, with the frozen check's
+counts and the goals.
 
-What this record leaves out: no commit of release 1.1 has yet passed a whole
-sign-off at both levels. The runs after the first were not clean: each
-brought a clean build of 48ec373 forward in a copy of its build folder,
-where a step ran again only when its inputs had changed. The ECO stage does not repeat exactly (run r14), so
+==========================  =========  =========  =========  =========
+figure                      partition  goal       top        goal
+==========================  =========  =========  =========  =========
+cells the patch makes       113        -          264        -
+cells added                 159        170        286        396
+cells removed               100        255        232        264
+cells resized               44         -          8          -
+cells moved                 1          -          0          -
+nets rerouted               969        1,446      830        2,421
+==========================  =========  =========  =========  =========
+
+The slacks of the sign-off command before (run r13, release 1.0) and after
+the ECO follow, in ps, in the functional mode.
+
+==============  =========  =========  =========  =========  =========  =========  =========  =========
+corner          partition setup       partition hold        top setup             top hold
+--------------  --------------------  --------------------  --------------------  --------------------
+\               1.0        1.1        1.0        1.1        1.0        1.1        1.0        1.1
+==============  =========  =========  =========  =========  =========  =========  =========  =========
+SS              +41.4      +40.9      +42.9      +42.9      +26.2      +24.1      +36.9      +36.9
+TT              +281.6     +277.3     +27.7      +27.7      +212.8     +212.8     +23.6      +23.6
+FF              +345.5     +341.9     +16.3      +16.5      +296.5     +295.2     +12.4      +12.4
+==============  =========  =========  =========  =========  =========  =========  =========  =========
+
+The worst hold of all modes was +14.9 ps in the partition (shift, FF) and
++12.4 ps at the top. The project's checks on the same layouts all passed:
+flat setup +19.0 ps and hold +34.0 / +24.4 / +13.3 ps at SS / TT / FF,
+clk_core skew 48.5 ps and insertion 460.8 ps, clk_fab 369.2 ps, hold
+buffers 1.94% and 5.84%, SLVT 4.55% and 9.84%, gate latency 3 cycles in
+every copy, every chain shifted intact at the lengths of specification
+section 11 (top chains 18 and 19 at 1,350), no control output unknown after
+reset in RTL and netlists, and the top's abstract clear of the keep-out.
+
+What this record leaves out: the release's verdicts come from runs that
+brought a clean build of 48ec373 forward in copies of its build folder,
+where a step ran again only when its inputs had changed, and the top's last
+sign-off ran by itself on layouts built by the run before; no uninterrupted
+``make signoff`` of one commit gave them. The ECO stage does not repeat exactly (run r14), so
 another build of the same commit can give other counts within the goals.

@@ -28,8 +28,8 @@ r12    both             hand-off views  -         -         -          -        
 r13    both             sign-off        +41.4 /   0         +14.7 /    -          0      4,278.2 / 4,471.0
                                         +26.2               +12.4
 r14    both             ECO, proof      -         -         -          -          -      -
-r15    both             ECO sign-off    +41.4 /   0         +14.9 /    -          0      4,282.3 / 4,476.4
-                                        +26.2               +12.4
+r15    both             ECO sign-off    +40.9 /   0         +14.9 /    -          0      4,283.2 / 4,475.9
+                                        +24.1               +12.4
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -44,5 +44,4 @@ and r11 and r13 the sign-off command's figures of the clean runs (partition /
 top). r12 records the hand-off views and their checks on r11's layouts.
 r08 is a record of verification and has no row. r14 records the ECO's
 patch generator and stage up to a proved patch, and r15 the sign-off runs
-of release 1.1 (the partition's figures of commit 18b91fe, the top's of
-48ec373; release 1.1 is not yet signed off).
+of release 1.1, whose figures are those of the layouts of commit ae57300.

@@ -13,6 +13,20 @@ rtsa_channel,setup_slack_ns,0.041413
 rtsa_channel,synth_cells,25375
 rtsa_channel,timed_endpoints,21042
 rtsa_channel,wire_length_um,216146
+rtsa_channel-eco,bench_transform_cycles,5623
+rtsa_channel-eco,cell_area_um2,4283.24
+rtsa_channel-eco,core_area_um2,12562.3
+rtsa_channel-eco,die_area_um2,12672.5
+rtsa_channel-eco,excepted_endpoints,135
+rtsa_channel-eco,exceptions,11
+rtsa_channel-eco,hold_slack_ns,0.014933
+rtsa_channel-eco,max_delays_ns,1
+rtsa_channel-eco,period_ns,1
+rtsa_channel-eco,power_mw,35.8211
+rtsa_channel-eco,setup_slack_ns,0.040899
+rtsa_channel-eco,synth_cells,25481
+rtsa_channel-eco,timed_endpoints,21042
+rtsa_channel-eco,wire_length_um,224154
 rtsa_top,bench_transform_cycles,5623
 rtsa_top,cell_area_um2,4471.02
 rtsa_top,core_area_um2,105352
@@ -27,3 +41,17 @@ rtsa_top,setup_slack_ns,0.026242
 rtsa_top,synth_cells,23752
 rtsa_top,timed_endpoints,27403
 rtsa_top,wire_length_um,447679
+rtsa_top-eco,bench_transform_cycles,5623
+rtsa_top-eco,cell_area_um2,4475.9
+rtsa_top-eco,core_area_um2,105352
+rtsa_top-eco,die_area_um2,105352
+rtsa_top-eco,excepted_endpoints,415
+rtsa_top-eco,exceptions,15
+rtsa_top-eco,hold_slack_ns,0.012401
+rtsa_top-eco,max_delays_ns,1
+rtsa_top-eco,period_ns,1
+rtsa_top-eco,power_mw,217.914
+rtsa_top-eco,setup_slack_ns,0.024067
+rtsa_top-eco,synth_cells,23654
+rtsa_top-eco,timed_endpoints,27419
+rtsa_top-eco,wire_length_um,449102
