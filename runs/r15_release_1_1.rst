@@ -159,5 +159,6 @@ What this record leaves out: the release's verdicts come from runs that
 brought a clean build of 48ec373 forward in copies of its build folder,
 where a step ran again only when its inputs had changed, and the top's last
 sign-off ran by itself on layouts built by the run before; no uninterrupted
-``make signoff`` of one commit gave them. The ECO stage does not repeat exactly (run r14), so
-another build of the same commit can give other counts within the goals.
+``make signoff`` of one commit gave them. An earlier version of the ECO stage did not repeat exactly between two
+runs (run r14); the last pass rebuilt both stages and got DEFs equal to
+those of the pass before, and repeatability was not tested further.
