@@ -690,13 +690,50 @@ The chains hold the flops given in the following table, lockup latches
 aside. The four copies of the partition have equal chains. The ECO of
 release 1.1 adds four flops at the top (u_gate.g_channel[c].period_kept),
 each linked into the chain of a flop that feeds it, right after that flop.
+Release 1.2 lays the top out again from the 1.1 netlist, whose 5,398 flops
+the stitch deals out in four chains of at most 1,350.
 
-==================  ==============================  ==============================
-chain               release 1.0                     release 1.1
-==================  ==============================  ==============================
-partition, 0 to 3   1,256  1,256  1,256  1,255      1,256  1,256  1,256  1,255
-top, 16 to 19       1,349  1,349  1,349  1,347      1,349  1,349  1,350  1,350
-==================  ==============================  ==============================
+==================  ==============================  ==============================  ==============================
+chain               release 1.0                     release 1.1                     release 1.2
+==================  ==============================  ==============================  ==============================
+partition, 0 to 3   1,256  1,256  1,256  1,255      1,256  1,256  1,256  1,255      as release 1.1
+top, 16 to 19       1,349  1,349  1,349  1,347      1,349  1,349  1,350  1,350      1,350  1,350  1,350  1,348
+==================  ==============================  ==============================  ==============================
+
+Order along the clock tree (release 1.2, top level)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stitch runs after global placement, before the clock tree exists. A
+link between neighbours in placement then often joins two branches of one
+clock's tree, a branch being all that hangs below one clock gate, or the
+ungated tree. Such a link shares the clock path only down to the branch
+point. Below it, the hold check takes the launch 5% early and the capture
+5% late (section 13.1), about 15 ps at FF on the top's 150 ps of unshared
+path, and adds the 8 ps uncertainty and any skew between the branches,
+against a QN to SI delay of 35 to 45 ps. Release 1.1 had 1,924 such links
+of 5,398, and they carried 97% of the top's scan hold buffers (run r16).
+
+From release 1.2 the top's chains are ordered again once the tree is built,
+before any hold repair, by the following rule.
+
+- Each run of flops of one functional clock keeps its flops, its place in
+  the four chains and its lockup latches. Chain lengths and the latches stay
+  as the stitch made them; the latch rule above is unchanged, since it is
+  about links between the trees of two clocks.
+- Inside a run the flops go branch by branch. The branch whose flops have the
+  latest mean clock arrival at the fast corner comes first, so that each
+  link from one branch to the next is launched no earlier, on the mean, than
+  it is captured.
+- Inside a branch they go leaf by leaf (a leaf is the buffer that drives
+  the clock pins), the next leaf being the nearest one, and inside a leaf
+  by nearest neighbour. A link inside one leaf shares all but the last wire
+  of its clock path.
+
+At the release 1.2 top this leaves 81 links between branches, against
+1,915 in the stitch order of the same placement, 5,097 inside one leaf and
+214 between leaves of one branch. The partition is not laid out again in
+release 1.2 and keeps the stitch order; section 13.3 gives what the rule
+would recover there.
 
 ----------------------------
 12 Floorplan and clocking
@@ -840,6 +877,15 @@ clock pins are taken off the tree before clock tree synthesis and driven about
 grid's read-modify-write starts and ends at the same SRAM clock pin, so this
 costs it nothing. The clk_smp trees stay within 350 ps insertion and 80 ps skew.
 
+In shift, scan_clk enters each functional tree at its root mux and follows
+the same buffers and gates as the functional clock, so a link inside one
+clock's tree sees the same clock arrivals in both modes. What a link pays
+for hold is set by where its two clock paths part. The top's own tree
+splits into 82 clock gates below a common trunk, and a link between two of
+these branches is exposed to the derates of about 150 ps of clock path on
+each side. From release 1.2 the top's chains follow the tree (section 11),
+so that nearly every link shares its clock path down to one leaf.
+
 12.5 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -894,7 +940,8 @@ strip's port buffers.
 
 Hold buffers may take at most 8% of the standard-cell area in a partition and
 10% at the top, counted here in buffers of 0.0729 um2 (BUFx2_ASAP7_75t_R). The
-budgets are given in the following table.
+budgets are given in the following table. From release 1.2 the top also aims
+at 3.0% for all its hold buffers and 0.5% for those on scan links.
 
 =========  ===============  ========  ===============  ==========================================
 level      cell area (um2)  budget    buffers          expected demand
@@ -907,6 +954,64 @@ One buffer on every SRAM input pin of the top would take 155 um2, 61% of its
 budget, which is why the SRAM clock pins are driven early. The partition's
 budget is ample. Hold at top-to-partition paths at the fast corner draws on
 both budgets.
+
+Repair margin
+.............
+
+The flow repairs hold in functional mode at the slow and the fast corner
+together, after the tree on the placement's wire estimates, again on the
+global routes, and last on the extracted routes. The first two keep 10 ps in
+hand (HOLD_SLACK_MARGIN) on top of the 8 ps uncertainty, the last 5 ps. The
+10 ps cover the difference between estimated and extracted wires. On the
+release 1.2 top, of 4,768 links whose estimate after the tree was under
+40 ps, the extracted fast-corner slack was 3.1 ps lower on the median and
+12.4 ps lower at the 5th percentile (run r16). The margin thus carries 19
+links in 20 through the estimates, and the round on extracted wires, with
+5 ps, takes the rest. The SI pins of the scan flops have a hold check that
+no condition disables, so functional mode repairs the chain links too, with
+the clock arrivals of shift (section 12.4).
+
+Demand by kind of path
+......................
+
+A QN to SI link needs a buffer where its delay, 35 to 45 ps at FF, falls
+short of the cell's hold time, the uncertainty, the margin, the skew between
+its two clock pins and the derates on the clock path that the two do not
+share. The expected demand follows from where the two clock paths part, as
+measured on the release 1.1 top at FF in shift mode, with the buffers taken
+out and the wires estimated from placement (run r16).
+
+=================================  =======  ==========  ==================  ============  ============
+link                               links    delay       hold, uncertainty   slack         under the
+                                                        and derates                       margin
+=================================  =======  ==========  ==================  ============  ============
+inside one leaf                    2,747    39.6 ps     12.8 ps             26.1 ps       none
+between leaves of one branch       727      43.9 ps     17.6 ps             26.3 ps       2%
+between two branches               1,924    39.1 ps     28.0 ps             12.8 ps       38%
+=================================  =======  ==========  ==================  ============  ============
+
+The figures are medians. The skew between the two clock pins is near zero
+on the median in every row, so what sets the demand is the 15 ps of derates
+that a link between two branches carries.
+
+In the stitch order of release 1.1, 728 links fell under the margin, and
+the scan links carried 2,160 buffers (3.98% of the area) by the project's
+hold-buffer check, since the flow's repair also pads ends that meet the
+margin narrowly (run r16). With the chains ordered along the tree (section
+11), about 80 links remain between branches, each launched no earlier than
+it is captured, and about 200 between leaves of one branch. At the release
+1.1 rate of 1.7 buffers a buffered link and at most 40% of these links
+buffered, the scan demand is under 200 buffers, 0.3% of the top's area. The
+other kinds (crossings, SRAM pins, partition inputs, ports and register
+paths inside the top) took 991 buffers in release 1.1 (1.86%). With fewer
+ends near the margin, the repair after global routing pads fewer of them,
+and the release 1.2 top needs under 1.5% for all of them together.
+
+The partition's chains keep the stitch order in release 1.2. Of its 1,047
+hold buffers (1.94%), 795 are on chain links, 646 of them on the 1,135 links
+between two of its 22 branches (run r16). The same ordering would leave
+about 25 such links and recover most of the 795, which take 1.41% of the
+partition's area, when it is laid out again.
 
 13.4 Timing exceptions in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

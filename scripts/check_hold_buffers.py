@@ -137,9 +137,18 @@ def main():
                         help="netlist of a hardened partition instantiated in this level")
     parser.add_argument("--pattern", default="hold*", help="instance names of the hold repair's buffers")
     parser.add_argument("--budget", type=float, help="percent of standard-cell area")
+    parser.add_argument("--class-budget", action="append", default=[], metavar="CLASS=PERCENT",
+                        help="percent of standard-cell area for the buffers of one class")
     parser.add_argument("--report", help="also write the lines printed to this file")
     args = parser.parse_args()
     budget = args.budget if args.budget is not None else BUDGET_PCT[args.level]
+    class_budgets = {}
+    for entry in args.class_budget:
+        kind, _, value = entry.partition("=")
+        if kind not in CLASSES or not value:
+            parser.error(f"--class-budget {entry}: expected one of {', '.join(CLASSES)}, '=' and a percentage")
+        class_budgets[kind] = float(value)
+    args.class_budgets = class_budgets
 
     lines = []
     status = measure(args, budget, lines)
@@ -203,6 +212,12 @@ def measure(args, budget, lines):
     passed = share <= budget
     lines.append(f"{'PASS' if passed else 'FAIL'}  hold buffer area       {share:.2f}% of standard-cell area "
                  f"({total:.1f} of {cell_area:.1f} um2), budget {budget:g}%")
+    for kind, limit in args.class_budgets.items():
+        kind_share = 100 * area[kind] / cell_area if cell_area else 0.0
+        kind_passed = kind_share <= limit
+        passed = passed and kind_passed
+        lines.append(f"{'PASS' if kind_passed else 'FAIL'}  {kind + ' buffer area':<22} {kind_share:.2f}% of "
+                     f"standard-cell area ({area[kind]:.1f} um2), budget {limit:g}%")
     return 0 if passed else 1
 
 
