@@ -75,8 +75,11 @@ TOP_HOOKS = $(addprefix flow/scripts/,scan_swap.tcl top_macros.tcl top_pdn.tcl \
 TOP_PLACE_INPUTS = $(TOP_NETLIST) $(TOP_CONFIG) $(TOP_SDC) $(TOP_HOOKS) \
   $(addprefix $(TOP_CHANNEL_VIEWS)/rtsa_channel,.lef _SS.lib _FF.lib)
 
+# TOP_SYNTH_TARGET makes the netlist; release 1.2 names the 1.1 one.
+TOP_SYNTH_TARGET ?= synth-top
+
 .PHONY: place-top
-place-top: synth-top $(TOP_VIEW_TARGET)
+place-top: $(TOP_SYNTH_TARGET) $(TOP_VIEW_TARGET)
 	$(call if_changed,$(TOP_BUILD)/stamps/place-top.sha,$(TOP_PLACE_INPUTS),\
 	  rm -rf $(TOP_WORK) $(addprefix $(TOP_BUILD)/stamps/,cts-top.sha route-top.sha gds-top.sha) && \
 	  { $(TOP_FLOW) place > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; false; }; } && \
