@@ -10,19 +10,23 @@ include tools/top_flow.mk
 include tools/handoff.mk
 include tools/equiv.mk
 include tools/eco.mk
+include tools/release_1_2.mk
 include mk/ci.mk
 include mk/checks.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The default goal builds release 1.1: both levels of release 1.0 to GDS,
-# the ECO of each on its routed database, and what chip integration takes
-# for each level: GDS, LEF, Liberty and SPEF at every corner, the final
-# netlist, the SDC of both modes at every corner, and the hold buffer
-# report. handoff-1.0 gathers the same for release 1.0. A hold buffer budget
+# The default goal builds release 1.2: both levels of release 1.0 to GDS,
+# the ECO of each on its routed database (release 1.1), the top laid out
+# again from the 1.1 netlist, and what chip integration takes for each
+# level: GDS, LEF, Liberty and SPEF at every corner, the final netlist, the
+# SDC of both modes at every corner, and the hold buffer report. The
+# partition of release 1.2 is that of release 1.1. handoff-1.1 and
+# handoff-1.0 gather the same for the earlier releases. A hold buffer budget
 # that is exceeded shows in the report and fails only the checks.
 HANDOFF     := build/handoff
+HANDOFF_1_1 := build/handoff-1.1
 HANDOFF_1_0 := build/handoff-1.0
 
 # $(call hold_report,LEVEL,NETLIST,SDC,MODULE_OPTIONS,FOLDER)
@@ -46,9 +50,13 @@ cp $6/rtsa_top.lef $6/rtsa_top_*.lib $6/rtsa_top_*.spef $7/*.sdc $1/rtsa_top/
 @echo "hand-off views in $1"
 endef
 
-.PHONY: handoff handoff-1.0
-handoff: eco-views-channel eco-handoff-sdc-channel eco-views-top eco-handoff-sdc-top
+.PHONY: handoff handoff-1.1 handoff-1.0
+handoff: eco-views-channel eco-handoff-sdc-channel views-top-1.2 handoff-sdc-top-1.2
 	$(call gather,$(HANDOFF),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
+	  $(R12_RESULTS),$(R12_TOP_VIEWS),$(R12_SDC_OUT))
+
+handoff-1.1: eco-views-channel eco-handoff-sdc-channel eco-views-top eco-handoff-sdc-top
+	$(call gather,$(HANDOFF_1_1),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
 	  $(ECO_TOP_RESULTS),$(ECO_TOP_VIEWS),$(ECO_TOP_SDC_OUT))
 
 handoff-1.0: gds-channel views-channel handoff-sdc-channel gds-top views-top handoff-sdc-top
@@ -58,40 +66,45 @@ handoff-1.0: gds-channel views-channel handoff-sdc-channel gds-top views-top han
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.1 from a clean checkout: release 1.0 to GDS, the ECO of both
-# levels, the sign-off command on each ECO'd level (partition first, since
-# the top's levels check reads its verdict), then the project's own checks
-# on the ECO'd layouts. One whole sign-off runs at a time. SIGNOFF_FLAGS
-# passes options such as --record, after a change that moves the figures.
-# signoff-1.0 runs the same on release 1.0.
+# Release 1.2 from a clean checkout: releases 1.0 and 1.1 to GDS, the 1.2
+# top, the sign-off command on the partition (that of release 1.1, first,
+# since the top's levels check reads its verdict) and on the 1.2 top, then
+# the project's own checks on the 1.2 layouts. One whole sign-off runs at a
+# time. SIGNOFF_FLAGS passes options such as --record, after a change that
+# moves the figures. signoff-1.1 and signoff-1.0 run the same on the earlier
+# releases.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0
+# $(call sign_off,CHANNEL_CONFIG,TOP_CONFIG,CHECKS_TARGET)
+define sign_off
+signoff run signoff/$1.toml $(SIGNOFF_FLAGS) --out build/signoff/$1; \
+channel=$$?; \
+signoff run signoff/$2.toml $(SIGNOFF_FLAGS) --out build/signoff/$2; \
+top=$$?; \
+$(MAKE) --no-print-directory $3; \
+checks=$$?; \
+test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+endef
+
+.PHONY: signoff signoff-1.1 signoff-1.0
 signoff: handoff
-	signoff run signoff/rtsa_channel_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_channel_eco; \
-	channel=$$?; \
-	signoff run signoff/rtsa_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_top_eco; \
-	top=$$?; \
-	$(MAKE) --no-print-directory eco-checks; \
-	checks=$$?; \
-	test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+	$(call sign_off,rtsa_channel_eco,rtsa_top_1_2,checks-1.2)
+
+signoff-1.1: handoff-1.1
+	$(call sign_off,rtsa_channel_eco,rtsa_top_eco,eco-checks)
 
 signoff-1.0: handoff-1.0
-	signoff run signoff/rtsa_channel.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_channel; \
-	channel=$$?; \
-	signoff run signoff/rtsa_top.toml $(SIGNOFF_FLAGS) --out build/signoff/rtsa_top; \
-	top=$$?; \
-	$(MAKE) --no-print-directory checks; \
-	checks=$$?; \
-	test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+	$(call sign_off,rtsa_channel,rtsa_top,checks)
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# handoff         release 1.1: both levels to GDS, their ECO, the hand-off views (default)
-# handoff-1.0     release 1.0 hand-off views in build/handoff-1.0
-# signoff         handoff, the sign-off command on both ECO'd levels, the checks on them
-# signoff-1.0     the same for release 1.0
+# handoff         release 1.2: the 1.1 partition, the top laid out again, the hand-off views (default)
+# handoff-1.1     release 1.1 hand-off views in build/handoff-1.1 (handoff-1.0 likewise)
+# signoff         handoff, the sign-off command on both levels of 1.2, the checks on them
+# signoff-1.1     the same for release 1.1 (signoff-1.0 likewise)
+# gds-top-1.2     the 1.2 top to GDS (also place-, cts-, route-top-1.2)
+# checks-1.2      the project's own checks on the 1.2 layouts    pictures-1.2  its pictures
 # eco-channel     partition ECO on its routed 1.0 database (also eco-top)
 # equiv-eco-channel  ECO'd partition proved against the patched RTL (also equiv-eco-top)
 # ci              the checks run on every landing

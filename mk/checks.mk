@@ -78,9 +78,12 @@ HOLD_BAD   = tests/cases/hold_buffers_over
 check-hold-buffers-channel:
 	$(HOLD_CHECK) --level rtsa_channel --netlist $(CHANNEL_FINAL_NETLIST) --sdc $(CHANNEL_SDC)
 
+# A release may set budgets below the specification's 10%, in all and by class.
+HOLD_TOP_BUDGETS ?=
+
 check-hold-buffers-top:
 	$(HOLD_CHECK) --level rtsa_top --netlist $(TOP_FINAL_NETLIST) --sdc $(TOP_SDC) \
-	  --module $(CHANNEL_FINAL_NETLIST)
+	  --module $(CHANNEL_FINAL_NETLIST) $(HOLD_TOP_BUDGETS)
 
 # One buffer of each kind in a few cells: far over the budget, and each must
 # be counted under its own heading.
@@ -90,6 +93,9 @@ check-hold-buffers-bad:
 	@sed -n 's/^ \{6\}\(crossing\|sram pin\|scan\|partition\|port\|other\) \+\([0-9]\+\) .*/\1 \2/p' \
 	  $(CHECKS_OUT)/bad/hold_buffers_over.log | cmp -s - $(HOLD_BAD)/expected.txt \
 	  || { echo "hold_buffers_over: rows differ from $(HOLD_BAD)/expected.txt"; exit 1; }
+	$(call expect_failure,hold_buffers_scan_over,^FAIL  scan buffer area,\
+	  $(HOLD_CHECK) --level rtsa_channel --netlist $(HOLD_BAD)/rtsa_channel.v --sdc $(CHANNEL_SDC) \
+	    --budget 100 --class-budget scan=0.5)
 
 # ------------------------------------------------------------------------------
 # Top abstract

@@ -20,15 +20,12 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # The function and layout steps run side by side, each in order, and the
 # first failure stops its side. The layout flow is not safe for parallel
 # make, so the two sides are two make runs, and the function log is printed
-# at the end. They check what release 1.1 ships: the bench, coverage and
-# mutants of the patched RTL, the partition's 1.0 flow through placement
-# with its placement rules and its proof against the 1.0 RTL, the
-# partition's ECO proved by the sign-off command against the resynthesized
-# patched RTL, and the early sign-off of both ECO'd levels, the top on its
-# patched netlist. The equivalence checker ends INCONCLUSIVE on the ECO'd
-# partition's final netlist (tools/README.rst), so its proof there
-# (make equiv-eco-channel) is not part of CI. The 1.0 RTL's bench runs in
-# make signoff-1.0.
+# at the end. They check what release 1.2 ships: the bench, coverage and
+# mutants of the patched RTL at both levels (the function of release 1.1),
+# the early sign-off of the 1.2 top on its synthesized netlist, and the
+# failing cases of the project's checks. The layouts of releases 1.0, 1.1
+# and 1.2 are built and signed off by make signoff-1.0, signoff-1.1 and
+# signoff.
 .PHONY: ci ci-function ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
@@ -43,23 +40,14 @@ ci-function:
 	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/rtsa_channel_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_channel_eco
-	signoff run signoff/rtsa_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-	  --out $(CI_OUT)/rtsa_top_eco
+	signoff run signoff/rtsa_top_1_2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_2
 
 ci-layout:
-	$(MAKE) --no-print-directory place-channel
 	$(MAKE) --no-print-directory check-floorplan-bad
-	$(MAKE) --no-print-directory check-floorplan-channel
-	$(MAKE) --no-print-directory equiv-channel
-	$(MAKE) --no-print-directory equiv-channel-bad
-	$(MAKE) --no-print-directory eco-channel
-	signoff run signoff/rtsa_channel_eco.toml --only equiv,frozen -j $(CI_CORES) \
-	  --out $(CI_OUT)/rtsa_channel_eco.equiv
-	signoff run signoff/rtsa_channel_eco.toml --early $(ECO_CHANNEL_RESULTS)/6_final.def -j $(CI_CORES) \
-	  --out $(CI_OUT)/rtsa_channel_eco.early
 	$(MAKE) --no-print-directory eco-synth-top
-	signoff run signoff/rtsa_top_eco.toml --early $(ECO_TOP_NETLIST) -j $(CI_CORES) \
-	  --out $(CI_OUT)/rtsa_top_eco.early
+	signoff run signoff/rtsa_top_1_2.toml --early $(ECO_TOP_NETLIST) -j $(CI_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_2.early
 	$(MAKE) --no-print-directory checks-bad
 
 # ------------------------------------------------------------------------------
