@@ -244,3 +244,67 @@ E-6    low       13.6 gave 8,720 cycles for 1,072          Corrected to 8,724.  
                  samples.
 =====  ========  ========================================  ========================================  ============================
 
+
+-------------------------------------------------
+5 Review of the release 1.2 clock and scan change
+-------------------------------------------------
+
+The change of release 1.2 (the top's chains ordered along the built clock
+tree, specification sections 11, 12.4 and 13.3, and every die pin placed
+where the released top has it) was reviewed with only the requirements,
+the specification, the two constraint files and the change to hand. The
+chains were traced through the final netlist and DEF of a trial build, in
+the stitch order and in the new one, and the chain links were timed in
+both modes at FF and SS on that build without the partitions' views. The
+lockup latches, the chain lengths, the latch clocks, the functional loads
+of every flop and the hold of every chain link were found as specified.
+The findings are listed below, each with what was done.
+
+=====  ========  ========================================  ========================================  ============================
+id     severity  failing case                              fix or reason for none                    covered by
+=====  ========  ========================================  ========================================  ============================
+F-1    medium    Branches sorted by mean arrival differ    The claim is removed from sections 11     4_scan_order.rpt (section
+                 by well under 1 ps, and the flops at      and 13.3. The links between branches      11)
+                 each boundary are picked by distance, so  are few and are repaired as any other.
+                 33 of 81 links between branches launch    The report gives how many launch earlier
+                 earlier than they capture, against the    and by how much (33, 21.4 ps at most).
+                 specification's claim.
+
+F-2    low       Each next branch was chosen by arrival    The next branch is now the nearest among  4_scan_order.rpt (median
+                 alone: links between branches had a       those within 3 ps of the latest, and      5.2 um, longest 142 um)
+                 median length of 84 um (210 um at most)   the first run starts at scan_in[16].
+                 and drew 75 repair buffers.
+
+F-3    medium    A run keeps positions, not chains, so     Section 11 says so. The layout writes     scan shift check on the 1.2
+                 3,906 flops move to another chain and     each chain's order with the polarity at   netlist, every chain
+                 their polarity from scan_in changes, and  each element to the hand-off
+                 nothing recorded the new order.           (rtsa_top.scan_chains.txt).
+
+F-4    medium    Section 13.3's percentages did not        Section 13.3 states the measured cell     specification 13.3
+                 follow from its planned cell area and     areas and that each buffer counts at its
+                 a 0.0729 um2 buffer.                      own area, as the check counts them.
+
+F-5    low       The scan demand estimate took 40% of      Redone from buffered links (67%, 1.66     specification 13.3
+                 links buffered where release 1.1 shows    buffers each): about 110 buffers, 0.2%.
+                 64%, and its 0.3% did not follow.
+
+F-6    low       "19 links in 20" did not follow from a    Stated as measured: 10 ps covers 91% of   specification 13.3, run r17
+                 12.4 ps drop at the 5th percentile.       the links, and the later repairs take
+                                                           the rest.
+
+F-7    low       Link counts mixed flops (5,398) and       Every count is now of links from flop to  specification 11 and 13.3,
+                 flop to flop links (5,392).               flop.                                     run r16
+
+F-8    low       Functional mode times the clk_cfg         Not fixed: a hold exception between the   specification 14.3 (listed)
+                 lockup latch into the first clk_fab flop  two clocks would change the constraints
+                 for hold, across unrelated clocks, and    of all three releases. Section 13.3
+                 repair put 16 buffers there.              names the exception to its rule.
+
+F-9    low       The script would move a functional load   The step stops unless the port's buffer   top_scan_order.tcl
+                 if the port's buffer drove more than the  drives the port alone. It runs only
+                 port, and cannot be run after hold        before hold repair, as its header says.
+                 repair.
+
+F-10   low       The pin script trusted the released       It stops on another die, a pin shape      top_pins_released.tcl
+                 DEF's frame and orientation.              not upright or not centred on its place.
+=====  ========  ========================================  ========================================  ============================

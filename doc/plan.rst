@@ -710,28 +710,47 @@ ungated tree. Such a link shares the clock path only down to the branch
 point. Below it, the hold check takes the launch 5% early and the capture
 5% late (section 13.1), about 15 ps at FF on the top's 150 ps of unshared
 path, and adds the 8 ps uncertainty and any skew between the branches,
-against a QN to SI delay of 35 to 45 ps. Release 1.1 had 1,924 such links
-of 5,398, and they carried 97% of the top's scan hold buffers (run r16).
+against a QN to SI delay of 35 to 45 ps. Release 1.1 had 1,918 such links
+among its 5,392 links from flop to flop, and they carried 96% of the hold
+buffers on the top's chains (run r16).
 
 From release 1.2 the top's chains are ordered again once the tree is built,
 before any hold repair, by the following rule.
 
-- Each run of flops of one functional clock keeps its flops, its place in
-  the four chains and its lockup latches. Chain lengths and the latches stay
-  as the stitch made them; the latch rule above is unchanged, since it is
-  about links between the trees of two clocks.
-- Inside a run the flops go branch by branch. The branch whose flops have the
-  latest mean clock arrival at the fast corner comes first, so that each
-  link from one branch to the next is launched no earlier, on the mean, than
-  it is captured.
+- Each run of flops of one functional clock keeps its positions in the four
+  chains and its lockup latches. Chain lengths and latches stay as the
+  stitch made them, and the latch rule above is unchanged, since it is
+  about links between the trees of two clocks. A flop may move to another
+  chain within its run's positions.
+- Inside a run the flops go branch by branch. The next branch is the
+  nearest one among those whose mean clock arrival at the fast corner lies
+  within 3 ps of the latest one left. The first run starts at scan_in[16].
 - Inside a branch they go leaf by leaf (a leaf is the buffer that drives
   the clock pins), the next leaf being the nearest one, and inside a leaf
   by nearest neighbour. A link inside one leaf shares all but the last wire
   of its clock path.
 
-At the release 1.2 top this leaves 81 links between branches, against
-1,915 in the stitch order of the same placement, 5,097 inside one leaf and
-214 between leaves of one branch. The partition is not laid out again in
+The mean arrivals of the branches lie close together, so the order does not
+make every link between branches launch later than it captures. Such links
+are few and are repaired like any other. The layout writes each chain's
+order, with the polarity of the bit at each element's input against
+scan_in, to rtsa_top.scan_chains.txt in the hand-off. The project's scan
+shift check flushes every chain of the final netlist.
+
+The table below counts the links from flop to flop at the release 1.2 top,
+in the stitch order of its own placement and after the rule (run r17).
+
+====================================  ============  ============
+link                                  stitch order  release 1.2
+====================================  ============  ============
+inside one leaf                       2,720         5,097
+between leaves of one branch          757           214
+between two branches                  1,915         81
+====================================  ============  ============
+
+Of the 81 links between branches, 33 launch earlier than they capture at
+the fast corner (by up to 21.4 ps before repair). Their median length is
+5.2 um and the longest is 142 um. The partition is not laid out again in
 release 1.2 and keeps the stitch order; section 13.3 gives what the rule
 would recover there.
 
@@ -953,23 +972,32 @@ top        2,550            255 um2   about 3,500      2,128 SRAM input pins, ch
 One buffer on every SRAM input pin of the top would take 155 um2, 61% of its
 budget, which is why the SRAM clock pins are driven early. The partition's
 budget is ample. Hold at top-to-partition paths at the fast corner draws on
-both budgets.
+both budgets. The project's hold-buffer check counts each buffer at its own
+area, against the level's measured standard-cell area (4,475.9 um2 at the
+release 1.1 top, 4,283.2 um2 in the partition), and all percentages below
+are of that area.
 
 Repair margin
 .............
 
 The flow repairs hold in functional mode at the slow and the fast corner
-together, after the tree on the placement's wire estimates, again on the
-global routes, and last on the extracted routes. The first two keep 10 ps in
-hand (HOLD_SLACK_MARGIN) on top of the 8 ps uncertainty, the last 5 ps. The
-10 ps cover the difference between estimated and extracted wires. On the
-release 1.2 top, of 4,768 links whose estimate after the tree was under
-40 ps, the extracted fast-corner slack was 3.1 ps lower on the median and
-12.4 ps lower at the 5th percentile (run r16). The margin thus carries 19
-links in 20 through the estimates, and the round on extracted wires, with
-5 ps, takes the rest. The SI pins of the scan flops have a hold check that
-no condition disables, so functional mode repairs the chain links too, with
-the clock arrivals of shift (section 12.4).
+together: after the tree on the placement's wire estimates, again on the
+global routes, and last on the extracted routes. The first two keep 10 ps
+in hand (HOLD_SLACK_MARGIN) on top of the 8 ps uncertainty, the last 5 ps.
+The 10 ps cover the difference between estimated and extracted wires for
+most links. At the release 1.2 top, of 4,778 links whose estimate after
+the tree was under 40 ps, the extracted fast-corner slack was 3.2 ps lower
+on the median and 12.5 ps lower at the 5th percentile, and the margin
+covered 91% of them (run r17). The repair on the global routes and the last
+round on extracted wires take the rest.
+
+The SI pins of the scan flops have a hold check that no condition disables,
+so functional mode repairs the chain links too. Inside each clock's tree it
+sees the clock arrivals of shift, since scan_clk follows the same buffers
+and gates (section 12.4). The one exception is the link from the clk_cfg
+lockup latch into the first clk_fab flop of chain 19, which functional mode
+times for hold across two unrelated clocks, and which takes 12 to 18 hold
+buffers that shift does not need. It is listed in section 14.3.
 
 Demand by kind of path
 ......................
@@ -979,7 +1007,8 @@ short of the cell's hold time, the uncertainty, the margin, the skew between
 its two clock pins and the derates on the clock path that the two do not
 share. The expected demand follows from where the two clock paths part, as
 measured on the release 1.1 top at FF in shift mode, with the buffers taken
-out and the wires estimated from placement (run r16).
+out and the wires estimated from placement (run r16). The table counts the
+links from flop to flop and gives medians.
 
 =================================  =======  ==========  ==================  ============  ============
 link                               links    delay       hold, uncertainty   slack         under the
@@ -987,31 +1016,32 @@ link                               links    delay       hold, uncertainty   slac
 =================================  =======  ==========  ==================  ============  ============
 inside one leaf                    2,747    39.6 ps     12.8 ps             26.1 ps       none
 between leaves of one branch       727      43.9 ps     17.6 ps             26.3 ps       2%
-between two branches               1,924    39.1 ps     28.0 ps             12.8 ps       38%
+between two branches               1,918    39.1 ps     28.0 ps             12.8 ps       38%
 =================================  =======  ==========  ==================  ============  ============
 
-The figures are medians. The skew between the two clock pins is near zero
-on the median in every row, so what sets the demand is the 15 ps of derates
-that a link between two branches carries.
+The skew between the two clock pins is near zero on the median in every
+row, so what sets the demand is the 15 ps of derates that a link between
+two branches carries.
 
-In the stitch order of release 1.1, 728 links fell under the margin, and
-the scan links carried 2,160 buffers (3.98% of the area) by the project's
-hold-buffer check, since the flow's repair also pads ends that meet the
-margin narrowly (run r16). With the chains ordered along the tree (section
-11), about 80 links remain between branches, each launched no earlier than
-it is captured, and about 200 between leaves of one branch. At the release
-1.1 rate of 1.7 buffers a buffered link and at most 40% of these links
-buffered, the scan demand is under 200 buffers, 0.3% of the top's area. The
-other kinds (crossings, SRAM pins, partition inputs, ports and register
-paths inside the top) took 991 buffers in release 1.1 (1.86%). With fewer
-ends near the margin, the repair after global routing pads fewer of them,
-and the release 1.2 top needs under 1.5% for all of them together.
+In release 1.1, 743 links fell under the margin, and the repair buffered
+1,291 of the 1,918 links between branches (67%) with 1.66 buffers each and
+33 of the 727 links between leaves of one branch with 2.0 each. It pads
+ends that meet the margin narrowly too (run r16), and the scan links
+carried 2,160 buffers (3.98%) by the project's hold-buffer check. With the
+chains ordered along the tree (section 11), the release 1.2 top keeps 81
+links between branches and 214 between leaves of one branch. At the release
+1.1 rates they need about 90 and 20 buffers, 110 in all, or 9 um2 and 0.2%
+of the top's area, under the 0.5% aim. The other kinds (crossings, SRAM
+pins, partition inputs, ports and register paths inside the top) took 995
+buffers in release 1.1 (1.86%). Most of them are padding of ends that met
+the margin (run r16), and the repair pads fewer ends where fewer lie near
+the margin, so the release 1.2 top is expected under 1.5% in all.
 
 The partition's chains keep the stitch order in release 1.2. Of its 1,047
-hold buffers (1.94%), 795 are on chain links, 646 of them on the 1,135 links
-between two of its 22 branches (run r16). The same ordering would leave
-about 25 such links and recover most of the 795, which take 1.41% of the
-partition's area, when it is laid out again.
+hold buffers (1.94%), 795 are on chain links, 646 of them on the 1,129
+links between two of its 21 branches (run r16). The same ordering would
+leave about 25 such links and recover most of the 795, which take 1.41% of
+the partition's area, when it is laid out again.
 
 13.4 Timing exceptions in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1241,6 +1271,14 @@ half 1 inverted                 although races checks CYCLES of both halves.
 scan in the testbench           The testbench checks only that scan_out is
                                 known. The chains are shifted by the
                                 project's scan check on the final netlists.
+clk_cfg to clk_fab lockup link  Functional mode times the top's clk_cfg
+                                lockup latch into the first clk_fab flop of
+                                chain 19 for hold, across two unrelated
+                                clocks, and its repair puts 12 to 18 hold
+                                buffers there that shift does not need
+                                (section 13.3). A hold exception between the
+                                two clocks would change the constraints of
+                                every release, so it waits for a later one.
 ==============================  ==============================================
 
 14.4 Mutants that no input reaches

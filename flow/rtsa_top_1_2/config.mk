@@ -17,5 +17,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts_1_2.tcl
 # Pins
 # ------------------------------------------------------------------------------
 # Every signal pin keeps the layer, shape and place that it has in the routed
-# release 1.1 top, which chip integration has placed.
+# release 1.1 top, which chip integration has placed. The make rules name
+# that top's DEF in RELEASED_TOP_DEF.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins_released.tcl

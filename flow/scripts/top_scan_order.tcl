@@ -12,12 +12,14 @@
 # the 5,398 links joined two branches and carried 97% of the scan hold
 # buffers, while the 2,747 links inside one leaf carried three.
 #
-# Here each run of flops of one functional clock keeps its flops, its place
-# in the chains and its lockup latches (specification section 11), and is
-# ordered again: branch by branch, latest branch first, so that every link
-# from one branch to the next is launched later than it is captured; inside
-# a branch leaf by leaf, and inside a leaf by nearest neighbour. Chain
-# lengths and the lockup latches stay as the stitch made them.
+# Here each run of flops of one functional clock keeps its positions in the
+# chains and its lockup latches (specification section 11), so chain lengths
+# and latches stay as the stitch made them, while a flop may move to another
+# chain within its run. Inside a run the flops go branch by branch, leaf by
+# leaf, and inside a leaf by nearest neighbour. The next branch is the
+# nearest of those whose mean clock arrival at the fast corner lies within
+# BRANCH_WINDOW of the latest one left. The step runs before hold repair,
+# while a link carries only the few buffers that placement put on it.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -123,7 +125,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {![llength $buffers]} {
     error "scan order: chain $port reaches its port without a buffer"
   }
-  dict set tails $chain [lindex $buffers end]
+  set tail [lindex $buffers end]
+  set tail_net [[[$tail getInst] findITerm Y] getNet]
+  if {[llength [$tail_net getITerms]] != 1 || [llength [$tail_net getBTerms]] != 1} {
+    error "scan order: [[$tail getInst] getName] drives more than scan_out\[$port\]"
+  }
+  dict set tails $chain $tail
   foreach iterm [lrange $buffers 0 end-1] {
     lappend link_buffer_names [[$iterm getInst] getName]
   }
@@ -274,38 +281,61 @@ foreach elements $chains {
 }
 lappend runs $run
 
+set branch_window 3.0
+
+# Centre of a group of flops
+proc group_centre {flops} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# The first run starts at the first chain's scan_in pin
+set start_pin [$block findBTerm "scan_in\[$first_chain\]"]
+set box [[lindex [$start_pin getBPins] 0] getBBox]
+set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+
 set ordered {}
-set here {0 0}
 foreach run $runs {
-  # Flops by branch and leaf
+  # Flops by branch, with each branch's mean arrival
   set branches [dict create]
   foreach inst $run {
-    set leaf [clock_leaf $inst]
-    dict lappend branches [clock_branch $leaf] $inst
+    dict lappend branches [clock_branch [clock_leaf $inst]] $inst
   }
-  # Latest branch first
-  set keyed {}
+  set arrival_of [dict create]
   dict for {branch flops} $branches {
     set sum 0.0
     foreach inst $flops { set sum [expr {$sum + [clock_arrival $inst]}] }
-    lappend keyed [list [expr {$sum / [llength $flops]}] $branch]
+    dict set arrival_of $branch [expr {$sum / [llength $flops]}]
   }
-  foreach entry [lsort -real -decreasing -index 0 $keyed] {
-    set branch [lindex $entry 1]
+
+  while {[dict size $branches]} {
+    # Nearest of the branches within the window of the latest one left
+    set latest [tcl::mathfunc::max {*}[dict values $arrival_of]]
+    set branch ""
+    set best_cost 1e18
+    dict for {name flops} $branches {
+      if {[dict get $arrival_of $name] < $latest - $branch_window} continue
+      set cost 1e18
+      foreach inst $flops { set cost [expr {min($cost, [distance $here [centre $inst]])}] }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set branch $name
+      }
+    }
+
     set leaves [dict create]
-    set leaf_locations [dict create]
     foreach inst [dict get $branches $branch] {
       dict lappend leaves [[clock_leaf $inst] getName] $inst
     }
+    set leaf_locations [dict create]
     dict for {leaf flops} $leaves {
-      set sum_x 0
-      set sum_y 0
-      foreach inst $flops {
-        lassign [centre $inst] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      dict set leaf_locations $leaf [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+      dict set leaf_locations $leaf [group_centre $flops]
     }
     foreach leaf [nearest_order [dict keys $leaves] $leaf_locations $here] {
       set locations [dict create]
@@ -315,6 +345,8 @@ foreach run $runs {
         set here [dict get $locations $inst]
       }
     }
+    dict unset branches $branch
+    dict unset arrival_of $branch
   }
 }
 if {[llength $ordered] != $position} {
@@ -411,13 +443,58 @@ puts "scan order: $removed_buffers link buffers left without loads removed"
 estimate_parasitics -placement
 set after [link_kinds $new_chains]
 
+# Links between two branches: the launch less the capture arrival at the
+# fast corner, early at both ends, and the link's length
+set between {}
+foreach elements $new_chains {
+  set previous ""
+  foreach element $elements {
+    lassign $element kind inst
+    if {$kind eq "flop" && $previous ne ""} {
+      if {[clock_branch [clock_leaf $previous]] ne [clock_branch [clock_leaf $inst]]} {
+        lappend between [list [expr {[clock_arrival $previous] - [clock_arrival $inst]}] \
+          [expr {double([distance [centre $previous] [centre $inst]]) / $dbu}]]
+      }
+    }
+    set previous [expr {$kind eq "flop" ? $inst : ""}]
+  }
+}
+set launched_earlier 0
+foreach link $between {
+  if {[lindex $link 0] < 0} { incr launched_earlier }
+}
+set lengths_um [lsort -real [lmap link $between { lindex $link 1 }]]
+set skews [lsort -real [lmap link $between { lindex $link 0 }]]
+
 set lines {}
+lappend lines "flop to flop links by where their clock paths part"
 lappend lines [format "%-14s %8s %8s" link before after]
-foreach kind {"same leaf" "same branch" "other branch" "lockup"} {
+foreach kind {"same leaf" "same branch" "other branch"} {
   lappend lines [format "%-14s %8d %8d" $kind [dict get $before $kind] [dict get $after $kind]]
 }
 lappend lines "chain lengths: [join $lengths { }] flops, [dict size $lockup_after] lockup latches"
+if {[llength $between]} {
+  lappend lines [format "links between branches: %d, %d launched earlier than captured (fast corner,\
+    worst %.1f ps), length median %.1f um, longest %.1f um" [llength $between] $launched_earlier \
+    [lindex $skews 0] [lindex $lengths_um [expr {[llength $lengths_um] / 2}]] [lindex $lengths_um end]]
+}
 set file [open $::env(REPORTS_DIR)/4_scan_order.rpt w]
 puts $file [join $lines "\n"]
 close $file
 puts [join $lines "\n"]
+
+# Each chain's order from scan_in, with each element's polarity against the
+# bit at scan_in: every QN inverts and a lockup latch does not.
+set file [open $::env(REPORTS_DIR)/4_scan_chains.rpt w]
+puts $file "# chain, position, element, kind, polarity at its input against scan_in"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set polarity 0
+  set index 0
+  foreach element [lindex $new_chains $chain] {
+    lassign $element kind inst
+    puts $file "[expr {$first_chain + $chain}] $index [$inst getName] $kind [expr {$polarity ? "inverted" : "true"}]"
+    if {$kind eq "flop"} { set polarity [expr {!$polarity}] }
+    incr index
+  }
+}
+close $file
