@@ -9,6 +9,7 @@
 R12_BUILD   := build/top_1_2
 R12_CONFIG  := flow/rtsa_top_1_2/config.mk
 R12_RESULTS := $(R12_BUILD)/layout/results/asap7/rtsa_top/base
+R12_REPORTS := $(R12_BUILD)/layout/reports/asap7/rtsa_top/base
 R12_VIEWS   := $(R12_BUILD)/partition
 
 # The pins are those of the routed 1.1 top, so its DEF is an input of the
@@ -81,3 +82,33 @@ pictures-1.2: gds-top-1.2
 	$(call hold_picture,$(R12_RESULTS)/6_final.def,$(R12_VIEWS)/rtsa_channel.lef,$(R12_BUILD)/hold_buffers_1_2.png)
 	@grep -h "^hold picture" $(R12_BUILD)/hold_buffers_1_*.png.log
 	@echo "pictures: $(R12_BUILD)/routed.png $(R12_BUILD)/hold_buffers_1_1.png $(R12_BUILD)/hold_buffers_1_2.png"
+
+# ------------------------------------------------------------------------------
+# Hold buffer diagnosis
+# ------------------------------------------------------------------------------
+# Every scan link and every pin that a hold buffer drives, one layout session
+# for each mode and corner: as built with extracted wires, and with the hold
+# buffers taken out and the wires estimated from placement. The tables come
+# from scripts/hold_diagnosis.py.
+#   $(call hold_diagnosis,LEVEL,DB,PARTITION_VIEWS,FOLDER)
+define hold_diagnosis
+rm -rf $4 && mkdir -p $4 && \
+for mode in func shift; do for corner in SS TT FF; do for wires in extract unbuffered; do \
+  DIAG_LEVEL=$1 DIAG_CORNER=$$corner DIAG_MODE=$$mode DIAG_PARASITICS=$$wires \
+  DIAG_SDC=constraints/$1.$$mode.sdc DIAG_OUT=$4/$${mode}_$${corner}_$$wires.tsv \
+  PARTITION_VIEWS=$3 TOP_DB=$2 FLOW_HOME=$(FLOW_HOME) \
+  $(LAYOUT) -threads $(THREADS) -exit flow/scripts/hold_diagnosis.tcl > $4/$${mode}_$${corner}_$$wires.log 2>&1 \
+    || { tail -5 $4/$${mode}_$${corner}_$$wires.log; exit 1; }; \
+done; done; done && \
+$(PYTHON) scripts/hold_diagnosis.py --folder $4 > $4/links.txt && head -20 $4/links.txt
+endef
+
+.PHONY: hold-diagnosis-1.1 hold-diagnosis-1.2 hold-diagnosis-channel
+hold-diagnosis-1.1: eco-top
+	$(call hold_diagnosis,rtsa_top,$(ECO_TOP_RESULTS)/6_final.odb,$(ECO_PARTITION_VIEWS),build/hold_diagnosis/rtsa_top_1_1)
+
+hold-diagnosis-1.2: gds-top-1.2
+	$(call hold_diagnosis,rtsa_top,$(R12_RESULTS)/6_final.odb,$(R12_VIEWS),build/hold_diagnosis/rtsa_top_1_2)
+
+hold-diagnosis-channel: eco-channel
+	$(call hold_diagnosis,rtsa_channel,$(ECO_CHANNEL_RESULTS)/6_final.odb,,build/hold_diagnosis/rtsa_channel_1_1)
