@@ -21,8 +21,9 @@ include mk/checks.mk
 # the ECO of each on its routed database (release 1.1), the top laid out
 # again from the 1.1 netlist, and what chip integration takes for each
 # level: GDS, LEF, Liberty and SPEF at every corner, the final netlist, the
-# SDC of both modes at every corner, and the hold buffer report. The
-# partition of release 1.2 is that of release 1.1. handoff-1.1 and
+# SDC of both modes at every corner, and the hold buffer report, with the
+# order of the top's chains from release 1.2 on. The partition of release
+# 1.2 is that of release 1.1. handoff-1.1 and
 # handoff-1.0 gather the same for the earlier releases. A hold buffer budget
 # that is exceeded shows in the report and fails only the checks.
 HANDOFF     := build/handoff
@@ -54,6 +55,7 @@ endef
 handoff: eco-views-channel eco-handoff-sdc-channel views-top-1.2 handoff-sdc-top-1.2
 	$(call gather,$(HANDOFF),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
 	  $(R12_RESULTS),$(R12_TOP_VIEWS),$(R12_SDC_OUT))
+	cp $(R12_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_top/rtsa_top.scan_chains.txt
 
 handoff-1.1: eco-views-channel eco-handoff-sdc-channel eco-views-top eco-handoff-sdc-top
 	$(call gather,$(HANDOFF_1_1),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
