@@ -41,6 +41,20 @@ rtsa_top,setup_slack_ns,0.026242
 rtsa_top,synth_cells,23752
 rtsa_top,timed_endpoints,27403
 rtsa_top,wire_length_um,447679
+rtsa_top-1.2,bench_transform_cycles,5623
+rtsa_top-1.2,cell_area_um2,4269.59
+rtsa_top-1.2,core_area_um2,105352
+rtsa_top-1.2,die_area_um2,105352
+rtsa_top-1.2,excepted_endpoints,415
+rtsa_top-1.2,exceptions,15
+rtsa_top-1.2,hold_slack_ns,0.00567
+rtsa_top-1.2,max_delays_ns,1
+rtsa_top-1.2,period_ns,1
+rtsa_top-1.2,power_mw,217.887
+rtsa_top-1.2,setup_slack_ns,0.050639
+rtsa_top-1.2,synth_cells,23654
+rtsa_top-1.2,timed_endpoints,27419
+rtsa_top-1.2,wire_length_um,451405
 rtsa_top-eco,bench_transform_cycles,5623
 rtsa_top-eco,cell_area_um2,4475.9
 rtsa_top-eco,core_area_um2,105352
