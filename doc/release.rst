@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : Crosswind-RTSA releases 1.1 and 1.0
+.. release.rst : Crosswind-RTSA releases 1.2, 1.1 and 1.0
 .. ============================================================================
 
 ================================
@@ -7,10 +7,71 @@ Crosswind-RTSA releases
 ================================
 
 -----------------
-1 Release 1.1
+1 Release 1.2
 -----------------
 
 1.1 Contents
+~~~~~~~~~~~~
+
+Release 1.2 lays the top level out again, from its floorplan on, from the
+netlist of release 1.1 and against the partition of release 1.1, which is
+not changed. The function is that of release 1.1. The top's ports, pin
+shapes, pin order and outline are those of the released 1.1 top, which the
+sign-off command's frozen check confirms.
+
+The layout differs in one rule. Once the clock tree is built, and before
+any hold repair, the top's four scan chains are ordered along it: branch by
+branch, leaf by leaf and by nearest neighbour, each run of one functional
+clock keeping its chain positions and lockup latches (specification
+section 11). The stitch of earlier releases ran before the tree existed,
+and 96% of the hold buffers on its chains sat on links between two
+branches of the tree (run r16). Specification sections 12.4 and 13.3
+derive the demand again, and the design review's section 5 lists the
+review of the change. The hand-off gains rtsa_top.scan_chains.txt, the
+order of the top's chains with each element's polarity.
+
+1.2 Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the top's figures of release 1.1 (run r15) and release 1.2
+(run r17, layout of commit 446f2bd). Run r17 gives every figure by corner
+and mode.
+
+==================================  ==================  ==================
+figure                              release 1.1         release 1.2
+==================================  ==================  ==================
+hold buffers, all                   3,155, 5.84%        522, 1.05%
+hold buffers on scan links          2,160, 3.98%        54, 0.11%
+standard-cell area                  4,475.9 um2         4,269.6 um2
+power, workload                     217.91 mW           217.89 mW
+clock tree, share of own power      47.8%               47.8%
+hold buffers, share of own power    0.13%               0.01%
+setup, SS                           +24.1 ps            +50.6 ps
+hold, FF (top alone / flat)         +12.4 / +13.3 ps    +5.7 / +12.6 ps
+clk_core skew / insertion, SS       48.5 / 460.8 ps     78.3 / 474.0 ps
+clk_fab insertion, SS               369.2 ps            360.0 ps
+SLVT share                          9.84%               7.82%
+IR drop                             1.03%               1.03%
+sign-off                            SIGNOFF PASS        SIGNOFF PASS
+==================================  ==================  ==================
+
+1.3 Open items
+~~~~~~~~~~~~~~
+
+The skew and insertion of the rebuilt tree and the hold at the partitions'
+inputs at FF are worse than in release 1.1, within the specification's
+limits, and stand in signoff/pending with the attempts of run r17. The
+partition keeps its stitch order and its 795 scan hold buffers for a later
+layout. Three items of release 1.1 stay open: no run covers a drop after a
+loss of lock that follows a long drift (design review E-1), no run checks
+the gate's 4-cycle reply without timing valid (E-4), and the equivalence
+checker ends INCONCLUSIVE on the ECO'd partition's final netlist.
+
+-----------------
+2 Release 1.1
+-----------------
+
+2.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.1 closes two functional faults of release 1.0 that its own
@@ -34,7 +95,7 @@ hold, routes only the changed nets, extracts, repairs once more where the
 extracted wires need it, and writes the database, DEF, netlist, SPEF and
 GDS. The top's ECO times against the ECO'd partition's views.
 
-1.2 Ports and registers
+2.2 Ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No port, pin, pin shape or outline changes at either level, which the
@@ -57,7 +118,7 @@ top registers           four new flops, u_gate.g_channel[c].period_kept, each
                         a scan flop in the top's chain 18 or 19
 ======================  =======================================================
 
-1.3 Items of release 1.0 that it closes
+2.3 Items of release 1.0 that it closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Repeated SSB messages for one channel no longer delay the gate's reply
@@ -71,10 +132,10 @@ every project check passed on those layouts. The README lists what stays
 open.
 
 -----------------
-2 Release 1.0
+3 Release 1.0
 -----------------
 
-2.1 Contents
+3.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.0 is Crosswind-RTSA at full size in ASAP7 at 1.0 GHz: rtsa_top with
@@ -105,7 +166,7 @@ The hand-off folder holds, for each level, the GDS, the LEF, Liberty and SPEF
 at SS, TT and FF, the final netlist, an SDC of each mode and corner that
 reads without the sign-off command's helper, and the hold-buffer report.
 
-2.2 How to rebuild
+3.2 How to rebuild
 ~~~~~~~~~~~~~~~~~~
 
 Each command below runs from a clean checkout of commit dceb363 with build/
@@ -123,7 +184,7 @@ command                result                                                   
                        equivalence, early sign-off, failing cases)
 =====================  ============================================================  ===========
 
-2.3 Open items
+3.3 Open items
 ~~~~~~~~~~~~~~
 
 signoff/pending has no row. The items below stay open in this release.

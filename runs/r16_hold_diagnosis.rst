@@ -97,12 +97,12 @@ The table counts the buffers that each stage added.
 ===========================  ====================  ====================  ============
 stage                        r07                   r11 (1.0, kept 1.1)   release 1.2
 ===========================  ====================  ====================  ============
-after the tree               836                   918                   91
-after global routing         1,089                 2,052                 424
-of which after every end     none                  835                   385
+after the tree               836                   918                   93
+after global routing         1,089                 2,052                 429
+of which after every end     none                  835                   384
 met the 10 ps margin
-on extracted routes          75, round undone      165, round kept       6, round undone
-total                        1,925                 3,135                 515
+on extracted routes          75, round undone      165, round kept       9, round undone
+total                        1,925                 3,135                 522
 ===========================  ====================  ====================  ============
 
 The rise is in the repair after global routing. In r11 it met the margin at

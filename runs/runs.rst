@@ -30,6 +30,8 @@ r13    both             sign-off        +41.4 /   0         +14.7 /    -        
 r14    both             ECO, proof      -         -         -          -          -      -
 r15    both             ECO sign-off    +40.9 /   0         +14.9 /    -          0      4,283.2 / 4,475.9
                                         +24.1               +12.4
+r16    rtsa_top         diagnosis       -         -         -          -          -      -
+r17    rtsa_top         sign-off        +50.6     0         +5.7       -          0      4,269.6
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -45,3 +47,6 @@ top). r12 records the hand-off views and their checks on r11's layouts.
 r08 is a record of verification and has no row. r14 records the ECO's
 patch generator and stage up to a proved patch, and r15 the sign-off runs
 of release 1.1, whose figures are those of the layouts of commit ae57300.
+r16 records the diagnosis of the top's hold buffers on the layouts of r07,
+r11 and r15, and r17 the release 1.2 top, whose figures are those of the
+sign-off command on the layout of commit 446f2bd (with the 1.1 partition).

@@ -39,11 +39,11 @@ def main():
     own = total - macros
     print(f"run          {args.run}")
     print(f"{'power':<28} {'mW':>9} {'% own':>7}")
-    print(f"{'level, workload':<28} {total:9.3f}")
-    print(f"{'macros and partitions':<28} {macros:9.3f}")
-    print(f"{'own cells':<28} {own:9.3f} {100.0:7.1f}")
-    print(f"{'clock tree':<28} {clock:9.3f} {100 * clock / own:7.1f}")
-    print(f"{'hold buffers (' + str(count) + ')':<28} {hold:9.3f} {100 * hold / own:7.1f}")
+    print(f"{'level, workload':<28} {total:9.4f}")
+    print(f"{'macros and partitions':<28} {macros:9.4f}")
+    print(f"{'own cells':<28} {own:9.4f} {100.0:7.2f}")
+    print(f"{'clock tree':<28} {clock:9.4f} {100 * clock / own:7.2f}")
+    print(f"{'hold buffers (' + str(count) + ')':<28} {hold:9.4f} {100 * hold / own:7.2f}")
     return 0
 
 
