@@ -59,9 +59,13 @@ R12_CHECKS = CHANNEL_FINAL_NETLIST=$(ECO_CHANNEL_RESULTS)/6_final.v \
   RESET_RTL="$(wildcard tb/models/*.sv) $(ECO_TOP_RTL)" CHECKS_OUT=build/own_checks_1_2 \
   TOP_OWN_CHAIN_FLOPS=1350,1350,1350,1348 HOLD_TOP_BUDGETS="--budget 3 --class-budget scan=0.5"
 
+# The floorplan rules are checked on the placed 1.2 top as well.
 .PHONY: checks-1.2
 checks-1.2:
-	$(MAKE) --no-print-directory checks $(R12_CHECKS)
+	@$(MAKE) --no-print-directory checks $(R12_CHECKS); checks=$$?; \
+	$(MAKE) --no-print-directory check-floorplan-top TOP_PLACED_DEF=$(R12_RESULTS)/3_place.def \
+	  TOP_CONFIG=$(R12_CONFIG) TOP_NETLIST=$(ECO_TOP_NETLIST) TOP_CHANNEL_VIEWS=$(R12_VIEWS); floorplan=$$?; \
+	test $$checks -eq 0 -a $$floorplan -eq 0
 
 # ------------------------------------------------------------------------------
 # Pictures
