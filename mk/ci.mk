@@ -4,7 +4,7 @@
 
 PYTHON   ?= python3
 CI_OUT   ?= build/signoff-ci
-CI_CORES ?= 8
+CI_CORES ?= 7
 
 # The layout tool's own database is not readable by the sign-off tools, so the
 # placement must leave a DEF beside it.
@@ -17,29 +17,33 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
-# The function and layout steps run side by side, each in order, and the
-# first failure stops its side. The layout flow is not safe for parallel
-# make, so the two sides are two make runs, and the function log is printed
-# at the end. They check what release 1.2 ships: the bench, coverage and
+# The function checks of each level and the layout steps run side by side,
+# each in order, and the first failure stops its side. The layout flow is
+# not safe for parallel make, so the sides are separate make runs, and the
+# function logs are printed at the end. They check what release 1.2 ships: the bench, coverage and
 # mutants of the patched RTL at both levels (the function of release 1.1),
 # the early sign-off of the 1.2 top on its synthesized netlist, and the
 # failing cases of the project's checks. The layouts of releases 1.0, 1.1
 # and 1.2 are built and signed off by make signoff-1.0, signoff-1.1 and
 # signoff.
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function-channel ci-function-top ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	@$(MAKE) --no-print-directory ci-function-channel > $(CI_OUT)/function_channel.log 2>&1 & channel=$$!; \
+	$(MAKE) --no-print-directory ci-function-top > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
-	wait $$function; function_status=$$?; \
-	echo "---- function checks"; cat $(CI_OUT)/function.log; \
-	test $$layout -eq 0 -a $$function_status -eq 0
+	wait $$channel; channel_status=$$?; wait $$top; top_status=$$?; \
+	echo "---- function checks, partition"; cat $(CI_OUT)/function_channel.log; \
+	echo "---- function checks, top"; cat $(CI_OUT)/function_top.log; \
+	test $$layout -eq 0 -a $$channel_status -eq 0 -a $$top_status -eq 0
 
-ci-function:
-	$(MAKE) --no-print-directory eco-source
+# The two levels' function checks run side by side, each on half the cores.
+ci-function-channel:
 	signoff run signoff/rtsa_channel_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_channel_eco
+
+ci-function-top:
 	signoff run signoff/rtsa_top_1_2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(CI_OUT)/rtsa_top_1_2
 
