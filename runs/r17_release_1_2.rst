@@ -182,8 +182,13 @@ rtsa_channel-eco with the figures of release 1.1.
 Not checked
 ~~~~~~~~~~~
 
-The attempts B, the gate moves and the 12 ps margin were judged on the
-router's and the project's figures, not by the sign-off command. The
+Only A4 was signed off in full. The sign-off command's slack, clocks,
+electrical, parasitics, corners and frozen checks passed on A2 (setup
++53.7 ps at SS, hold +11.9 ps at FF); A1, A3 and B were judged on the
+router's logs, the project's checks and the hold-buffer check, and their
+databases were not kept, so their tables by class, power and clock figures
+are not given. The gate moves, the faster clock wire estimate and the two
+hold attempts were judged on the router's and the project's figures. The
 chains' order was checked by the project's shift check and the
 reviewer's trace of the netlist, not by an ATPG tool. The partition's
 chains keep the stitch order.
