@@ -64,8 +64,8 @@ runs/hold_links_rtsa_top_1_1.txt, is shown below.
 Its capture is 1.3 ps earlier than its launch, and still it has only 3 ps
 without a buffer. For each link of the sample the check that asked for the
 buffers is the flow's hold repair in functional mode at the fast corner,
-with 10 ps in hand; the slow corner leaves about 35 ps or more, and shift mode
-gives the same slack as functional mode. Where the bare slack is over the
+with 10 ps in hand. The slow corner leaves about 35 ps or more, and shift
+mode gives the same slack as functional mode. Where the bare slack is over the
 margin, as for the lane registers below, the buffers are the repair's
 padding.
 
