@@ -154,7 +154,7 @@ the 795 buffers (1.41% of its area). It is not laid out again in release
 Not checked
 ~~~~~~~~~~~
 
-The placement-estimated bare slacks are not sign-off figures; the sign-off
+The placement-estimated bare slacks are not sign-off figures. The sign-off
 command did not time the layouts with the buffers taken out. The r07 top
 was built with partition views of that time, which may have been written
 with several corners in one session.

@@ -12,7 +12,7 @@ the built clock tree (specification section 11, run r16 for the cause). Each
 pin is placed where the routed 1.1 top has it. The whole top takes three to
 five minutes from placement to GDS, so each idea below was built to the end
 and judged on the routed layout. Figures of release 1.1 are those of run
-r15; figures of release 1.2 are those of the layout of commit 446f2bd
+r15, and those of release 1.2 are those of the layout of commit 446f2bd
 (final DEF 5e0bbfbd...), on which the sign-off command gave SIGNOFF PASS
 and every project check (make checks-1.2) passed.
 
@@ -24,7 +24,7 @@ id     change                                            hold bufs   result
 =====  ================================================  ==========  ============================================
 A1     chains ordered along the tree, pins placed by     262         frozen check failed: 290 pins moved
        the flow's placer
-A2     A1 with every pin placed from the released top    499         frozen passes; reset check failed on the
+A2     A1 with every pin placed from the released top    499         frozen passes, reset check failed on the
                                                                      final netlist (below)
 A3     A2, the chain's tail moved only at the port's     515         every check passed, sign-off slack and
        own buffer                                                    clocks passed
@@ -47,7 +47,7 @@ the last flop's functional loads, and the new order moved its input to
 another flop. The step now moves only the buffer that drives the port, and
 stops if that buffer drives anything else (design review F-9). The
 sign-off command's equivalence check, which compares in functional mode,
-would have found the same fault; the reset check found it first.
+would have found the same fault, but the reset check found it first.
 
 The design review of the change (design review section 5) found that the
 order by mean arrival gave no per-link benefit, since the branches' means
@@ -99,7 +99,7 @@ the sign-off command's parasitics and at 160.4 ps on the router's, so the
 router's repairs see the path from u_gate.gate_valid[2] at +18.0 ps where
 sign-off sees +6.1 ps. Setting the cut resistances that the sign-off
 command sets did not change the router's figure. The trunk is placed by
-script as in release 1.0; what changed is the top's rebuilt tree, whose
+script as in release 1.0. What changed is the top's rebuilt tree, whose
 registers that feed the partitions now arrive about as early as the trunk
 allows. Two attempts left the slacks as they were: 12 ps of hold in hand
 in the last repair on extracted wires (the router undid the round as not
@@ -164,7 +164,7 @@ sign-off                              SIGNOFF PASS        SIGNOFF PASS
 ====================================  ==================  ==================
 
 The power figure is the sign-off command's, at TT with the workload's
-activity; the split into the clock tree and the hold buffers is
+activity. The split into the clock tree and the hold buffers is
 scripts/power_share.py on the same run. The scan links do not toggle in the
 workload, so the hold buffers' power was leakage and little switching even
 in release 1.1, and area is what they cost most. The clk_smp insertion is
@@ -184,7 +184,7 @@ Not checked
 
 Only A4 was signed off in full. The sign-off command's slack, clocks,
 electrical, parasitics, corners and frozen checks passed on A2 (setup
-+53.7 ps at SS, hold +11.9 ps at FF); A1, A3 and B were judged on the
++53.7 ps at SS, hold +11.9 ps at FF). A1, A3 and B were judged on the
 router's logs, the project's checks and the hold-buffer check, and their
 databases were not kept, so their tables by class, power and clock figures
 are not given. The gate moves, the faster clock wire estimate and the two
