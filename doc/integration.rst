@@ -19,13 +19,16 @@ The block is built in ASAP7 at 1.0 GHz. A chip holds one top level
 (rtsa_top), which contains four copies (u_chan0 to u_chan3) of the hardened
 channel partition (rtsa_channel).
 
-The hand-off folder holds release 1.1, an ECO of release 1.0 at both levels
-(Crosswind-RTSA releases, section 1). Its outlines, pins, pin shapes and
-ports are those of release 1.0, so a floorplan built on the 1.0 abstracts
-takes the 1.1 views unchanged. Its timing views, SPEF, netlists and GDS
-are new, and the top's scan chains 18 and 19 hold one and three flops more
-(specification section 11). ``make handoff-1.0`` still builds the 1.0
-folder.
+The hand-off folder holds release 1.2 (Crosswind-RTSA releases, section
+1): the partition of release 1.1 and a top laid out again from the 1.1
+netlist. The outlines, pins, pin shapes and ports of both levels are those
+of release 1.0, so a floorplan built on the 1.0 abstracts takes the 1.2
+views unchanged. The top's timing views, SPEF, netlist and GDS are new. Its
+scan chains 16 to 19 follow the built clock tree, and flops have moved
+between them, so test programs must take the order from
+rtsa_top.scan_chains.txt, which also gives the polarity of the bit at each
+element (specification section 11). ``make handoff-1.1`` and ``make
+handoff-1.0`` still build the earlier folders.
 
 --------------------------
 2 Outline and orientation
