@@ -387,6 +387,8 @@ LEVEL.v                            the final netlist
 LEVEL.MODE.CORNER.sdc              constraints of func and shift at SS, TT and FF, with every
                                    clock latency and port delay written as a number
 LEVEL.hold_buffers.rpt             the hold buffers by class against the level's budget
+rtsa_top.scan_chains.txt           the order of the top's chains 16 to 19 from scan_in, with the
+                                   polarity of the bit at each element's input
 =================================  ============================================================
 
 The top's abstract leaves the PLL keep-out free of any shape on M1 to M7,
