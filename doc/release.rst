@@ -34,8 +34,8 @@ order of the top's chains with each element's polarity.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the top's figures of release 1.1 (run r15) and release 1.2
-(run r17, layout of commit 446f2bd). Run r17 gives every figure by corner
-and mode.
+(run r18, the clean make signoff of commit 0ecbe1f, whose top equals that
+of run r17). Run r17 gives every figure by corner and mode.
 
 ==================================  ==================  ==================
 figure                              release 1.1         release 1.2

@@ -32,6 +32,8 @@ r15    both             ECO sign-off    +40.9 /   0         +14.9 /    -        
                                         +24.1               +12.4
 r16    rtsa_top         diagnosis       -         -         -          -          -      -
 r17    rtsa_top         sign-off        +50.6     0         +5.7       -          0      4,269.6
+r18    both             sign-off        +40.9 /   0         +14.9 /    -          0      4,283.2 / 4,269.6
+                                        +50.6               +5.7
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -50,3 +52,5 @@ of release 1.1, whose figures are those of the layouts of commit ae57300.
 r16 records the diagnosis of the top's hold buffers on the layouts of r07,
 r11 and r15, and r17 the release 1.2 top, whose figures are those of the
 sign-off command on the layout of commit 446f2bd (with the 1.1 partition).
+r18 is the clean, uninterrupted make signoff of release 1.2 at commit
+0ecbe1f, whose layouts equal those of r15 (partition) and r17 (top).
