@@ -47,3 +47,21 @@ cells take 4.012 mW, the clock tree 1.919 mW (47.8%) and its 522 hold
 buffers 0.5 uW (0.01%). Release 1.1 had 217.914 mW, 4.043 mW, 1.932 mW
 (47.8%) and 5.1 uW (0.13%) for its 3,155 hold buffers
 (scripts/power_share.py on each run).
+
+Release 1.1 from the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1.1`` then ran in the same build folder, in 43 minutes 56
+seconds. It built the 1.1 hand-off folder, reran the partition's sign-off
+and signed off the 1.1 top on the layouts of this build, whose DEFs are
+those of run r15, and ran the project's checks on the 1.1 layouts.
+
+::
+
+   SIGNOFF PASS rtsa_channel-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtsa_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   every check passed
+
+``make signoff-1.0`` was not run in this session; its layouts are built by
+the run above with the DEFs of run r11.
+
