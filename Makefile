@@ -11,13 +11,18 @@ include tools/handoff.mk
 include tools/equiv.mk
 include tools/eco.mk
 include tools/release_1_2.mk
+include tools/long_runs.mk
+include mk/proofs.mk
+include mk/release_1_3.mk
 include mk/ci.mk
+include tools/ci_partition.mk
 include mk/checks.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The default goal builds release 1.2: both levels of release 1.0 to GDS,
+# The default goal builds release 1.3, whose layouts are those of release
+# 1.2: both levels of release 1.0 to GDS,
 # the ECO of each on its routed database (release 1.1), the top laid out
 # again from the 1.1 netlist, and what chip integration takes for each
 # level: GDS, LEF, Liberty and SPEF at every corner, the final netlist, the
@@ -68,11 +73,11 @@ handoff-1.0: gds-channel views-channel handoff-sdc-channel gds-top views-top han
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.2 from a clean checkout: releases 1.0 and 1.1 to GDS, the 1.2
+# Release 1.3 from a clean checkout: releases 1.0 and 1.1 to GDS, the 1.2
 # top, the sign-off command on the partition (that of release 1.1, first,
 # since the top's levels check reads its verdict) and on the 1.2 top, then
-# the project's own checks on the 1.2 layouts. One whole sign-off runs at a
-# time. SIGNOFF_FLAGS passes options such as --record, after a change that
+# the project's own checks on the 1.2 layouts, the drift run and the gate
+# proof. One whole sign-off runs at a time. SIGNOFF_FLAGS passes options such as --record, after a change that
 # moves the figures. signoff-1.1 and signoff-1.0 run the same on the earlier
 # releases.
 SIGNOFF_FLAGS ?=
@@ -90,7 +95,7 @@ endef
 
 .PHONY: signoff signoff-1.1 signoff-1.0
 signoff: handoff
-	$(call sign_off,rtsa_channel_eco,rtsa_top_1_2,checks-1.2)
+	$(call sign_off,rtsa_channel_eco,rtsa_top_1_2,checks-1.3)
 
 signoff-1.1: handoff-1.1
 	$(call sign_off,rtsa_channel_eco,rtsa_top_eco,eco-checks)
@@ -101,15 +106,22 @@ signoff-1.0: handoff-1.0
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# handoff         release 1.2: the 1.1 partition, the top laid out again, the hand-off views (default)
+# handoff         release 1.3: the 1.1 partition, the 1.2 top, the hand-off views (default)
 # handoff-1.1     release 1.1 hand-off views in build/handoff-1.1 (handoff-1.0 likewise)
-# signoff         handoff, the sign-off command on both levels of 1.2, the checks on them
+# signoff         handoff, the sign-off command on both levels of 1.3, the checks on them
 # signoff-1.1     the same for release 1.1 (signoff-1.0 likewise)
 # gds-top-1.2     the 1.2 top to GDS (also place-, cts-, route-top-1.2)
 # checks-1.2      the project's own checks on the 1.2 layouts    pictures-1.2  its pictures
+# checks-1.3      checks-1.2, the drift run and the gate proof
+# check-drift-loss  the drift run on the patched RTL (check-drift-loss-bad without the tracker patch)
+# prove-gate      the gate's reply cycles proved (prove-gate-bad on two mutants)
 # eco-channel     partition ECO on its routed 1.0 database (also eco-top)
 # equiv-eco-channel  ECO'd partition proved against the patched RTL (also equiv-eco-top)
 # ci              the checks run on every landing
+# ci-place-channel  patched partition netlist placed for CI, in build/eco/rtsa_channel/placed
+# ci-check-placed-channel  placed-design rules on it   ci-check-placed-bad  their failing case
+# ci-check-floorplan-channel  floorplan and scan rules on it
+# ci-equiv-channel  it proved against the patched RTL (also ci-equiv-channel-bad)
 # synth-channel   partition netlist            synth-top      top netlist
 # place-channel   partition placed             place-top      top placed
 # route-channel   partition routed             route-top      top routed
@@ -123,4 +135,4 @@ signoff-1.0: handoff-1.0
 
 .PHONY: help
 help:
-	@sed -n '/^# handoff/,/^# picture/p' Makefile | cut -c3-
+	@sed -n '/^# handoff  /,/^# picture/p' Makefile | cut -c3-

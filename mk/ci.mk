@@ -4,7 +4,12 @@
 
 PYTHON   ?= python3
 CI_OUT   ?= build/signoff-ci
-CI_CORES ?= 7
+
+# Cores of the machine's 15. The function sides take about twice as long
+# as the layout side, which runs one step at a time, so they get the most.
+CI_CHANNEL_CORES ?= 6
+CI_TOP_CORES     ?= 6
+CI_LAYOUT_CORES  ?= 3
 
 # The layout tool's own database is not readable by the sign-off tools, so the
 # placement must leave a DEF beside it.
@@ -20,11 +25,15 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # The function checks of each level and the layout steps run side by side,
 # each in order, and the first failure stops its side. The layout flow is
 # not safe for parallel make, so the sides are separate make runs, and the
-# function logs are printed at the end. They check what release 1.2 ships: the bench, coverage and
-# mutants of the patched RTL at both levels (the function of release 1.1),
-# the early sign-off of the 1.2 top on its synthesized netlist, and the
-# failing cases of the project's checks. The layouts of releases 1.0, 1.1
-# and 1.2 are built and signed off by make signoff-1.0, signoff-1.1 and
+# function logs are printed at the end. They check what release 1.3 ships:
+# the bench, coverage and mutants of the patched RTL at both levels (the
+# function of release 1.1), the patched partition netlist placed with the
+# partition's settings and held to the placed-design, floorplan and scan
+# rules, its proof against the patched RTL, the early sign-off of the
+# placed partition and of the 1.2 top on its synthesized netlist, the
+# drift run and the gate proof, and the failing cases of the project's
+# checks. The layouts of releases 1.0, 1.1 and 1.2 (which release 1.3
+# ships) are built and signed off by make signoff-1.0, signoff-1.1 and
 # signoff.
 .PHONY: ci ci-function-channel ci-function-top ci-layout
 ci:
@@ -38,29 +47,45 @@ ci:
 	echo "---- function checks, top"; cat $(CI_OUT)/function_top.log; \
 	test $$layout -eq 0 -a $$channel_status -eq 0 -a $$top_status -eq 0
 
-# The two levels' function checks run side by side, each on half the cores.
 ci-function-channel:
-	signoff run signoff/rtsa_channel_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	signoff run signoff/rtsa_channel_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CHANNEL_CORES) \
 	  --out $(CI_OUT)/rtsa_channel_eco
 
 ci-function-top:
-	signoff run signoff/rtsa_top_1_2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	signoff run signoff/rtsa_top_1_2.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
 	  --out $(CI_OUT)/rtsa_top_1_2
 
+CI_LAYOUT_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_CORES) CHECK_THREADS=$(CI_LAYOUT_CORES)
+
 ci-layout:
-	$(MAKE) --no-print-directory check-floorplan-bad
-	$(MAKE) --no-print-directory eco-synth-top
-	signoff run signoff/rtsa_top_1_2.toml --early $(ECO_TOP_NETLIST) -j $(CI_CORES) \
+	$(CI_LAYOUT_MAKE) check-floorplan-bad
+	$(CI_LAYOUT_MAKE) ci-place-channel
+	$(CI_LAYOUT_MAKE) ci-check-placed-channel
+	$(CI_LAYOUT_MAKE) ci-check-placed-bad
+	$(CI_LAYOUT_MAKE) ci-check-floorplan-channel
+	$(CI_LAYOUT_MAKE) ci-equiv-channel
+	$(CI_LAYOUT_MAKE) ci-equiv-channel-bad
+	signoff run signoff/rtsa_channel_eco.toml --early $(CI_PLACED_DEF) -j $(CI_LAYOUT_CORES) \
+	  --out $(CI_OUT)/rtsa_channel_eco.early
+	$(CI_LAYOUT_MAKE) eco-synth-top
+	signoff run signoff/rtsa_top_1_2.toml --early $(ECO_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
 	  --out $(CI_OUT)/rtsa_top_1_2.early
-	$(MAKE) --no-print-directory checks-bad
+	$(CI_LAYOUT_MAKE) check-drift-loss
+	$(CI_LAYOUT_MAKE) prove-gate
+	$(CI_LAYOUT_MAKE) checks-bad
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan rules
 # ------------------------------------------------------------------------------
-.PHONY: check-floorplan-channel check-floorplan-top check-floorplan-bad
+.PHONY: check-floorplan-channel check-floorplan-top check-floorplan-bad ci-check-floorplan-channel
 check-floorplan-channel:
 	$(FLOORPLAN_CHECK) --level rtsa_channel --def $(CHANNEL_PLACED_DEF) \
 	  --config $(CHANNEL_CONFIG) --netlist $(CHANNEL_NETLIST)
+
+# The patched partition as CI places it (ci-place-channel)
+ci-check-floorplan-channel:
+	$(FLOORPLAN_CHECK) --level rtsa_channel --def $(CI_PLACED_DEF) \
+	  --config $(CHANNEL_CONFIG) --netlist $(ECO_CHANNEL_NETLIST)
 
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) --level rtsa_top --def $(TOP_PLACED_DEF) \
