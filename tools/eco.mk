@@ -203,16 +203,23 @@ ECO_TOP_EQUIV     := $(EQUIV_BUILD)/rtsa_top_eco
 ECO_CHANNEL_RTL    = $(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv $(ECO_SOURCE)/rtl/channel/*.sv))
 ECO_TOP_RTL        = $(ECO_CHANNEL_RTL) $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
 
+# The ladder of the patched synthesis stops at the clock gates that the tree
+# copied, so the register map of that synthesis is handed over as a hint too.
+ECO_CHANNEL_JOB := tools/equiv_eco_channel.yaml.in
+EQUIV_RELATION  := tools/equiv_relation.py
+
 .PHONY: equiv-eco-channel equiv-eco-top
 equiv-eco-channel: eco-channel
 	$(call if_changed,$(ECO_BUILD)/stamps/equiv-channel.sha,\
-	  $(ECO_BUILD)/stamps/source.sha $(ECO_CHANNEL_RESULTS)/6_final.odb \
-	  tools/equiv.mk tools/equiv_netlist.tcl tools/equiv_channel.yaml.in,\
+	  $(ECO_BUILD)/stamps/source.sha $(ECO_CHANNEL_RESULTS)/6_final.odb $(ECO_CHANNEL)/synth/stages/ladder.txt \
+	  tools/equiv.mk tools/equiv_netlist.tcl $(ECO_CHANNEL_JOB) $(EQUIV_RELATION),\
 	  rm -rf $(ECO_CHANNEL_EQUIV) && mkdir -p $(ECO_CHANNEL_EQUIV)/in && \
 	  $(call equiv_reference,$(ECO_CHANNEL_EQUIV),rtsa_channel,$(ECO_CHANNEL_RTL),$(CHANNEL_REF_LIBS)) && \
 	  $(call equiv_netlist,$(ECO_CHANNEL_EQUIV),$(ECO_CHANNEL_RESULTS)/6_final.odb,rtsa_channel) && \
 	  cp -r $(ECO_CHANNEL)/synth/stages $(ECO_CHANNEL_EQUIV)/in/stages && \
-	  $(call equiv_job,$(ECO_CHANNEL_EQUIV),tools/equiv_channel.yaml.in) && \
+	  $(PYTHON) $(EQUIV_RELATION) --reference $(ECO_CHANNEL_EQUIV)/in/reference.v \
+	    --ladder $(ECO_CHANNEL_EQUIV)/in/stages/ladder.txt --out $(ECO_CHANNEL_EQUIV)/in/relation.lec && \
+	  $(call equiv_job,$(ECO_CHANNEL_EQUIV),$(ECO_CHANNEL_JOB)) && \
 	  $(call equiv_run,$(ECO_CHANNEL_EQUIV)))
 
 equiv-eco-top: eco-top
@@ -283,7 +290,7 @@ ECO_CHANNEL_BAD := $(EQUIV_BUILD)/rtsa_channel_eco_bad
 
 .PHONY: equiv-eco-channel-bad
 equiv-eco-channel-bad: equiv-eco-channel
-	$(call equiv_bad,$(ECO_CHANNEL_EQUIV),$(ECO_CHANNEL_BAD))
+	$(call equiv_bad,$(ECO_CHANNEL_EQUIV),$(ECO_CHANNEL_BAD),$(ECO_CHANNEL_JOB),relation.lec)
 
 # ------------------------------------------------------------------------------
 # Pictures of the ECO'd layouts

@@ -75,12 +75,12 @@ equiv-channel: place-channel
 CHANNEL_BAD := $(EQUIV_BUILD)/rtsa_channel_bad
 MUTATE      := tests/cases/equiv_bad/mutate_netlist.py
 
-#   $(call equiv_bad,PROVED_DIR,BAD_DIR)
+#   $(call equiv_bad,PROVED_DIR,BAD_DIR[,TEMPLATE,HINT_FILES])
 define equiv_bad
 rm -rf $2 && mkdir -p $2/in
-cp -r $1/in/reference.v $1/in/stages $2/in/
+cp -r $1/in/reference.v $1/in/stages $(addprefix $1/in/,$4) $2/in/
 $(PYTHON) $(MUTATE) $1/in/placed.v $2/in/placed.v
-$(call equiv_job,$2,tools/equiv_channel.yaml.in)
+$(call equiv_job,$2,$(or $3,tools/equiv_channel.yaml.in))
 @( cd $2 && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1 ); status=$$?; \
 grep -h "Verdict\|Found difference for" $2/eqcheck.out | sed 's/^.*\] //'; \
 if [ $$status -eq 1 ]; then \
