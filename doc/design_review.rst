@@ -213,11 +213,11 @@ below.
 =====  ========  ========================================  ========================================  ============================
 id     severity  failing case                              fix or reason for none                    covered by
 =====  ========  ========================================  ========================================  ============================
-E-1    high      After the tracked timing has drifted      The tracker's loss-of-lock move is set    not covered by a run; the
-                 more than 328 samples later than the      and cleared only by measured windows      drift takes about 100
-                 grid, a loss of lock moves window k+2     (eco/tracker.patch). The same case then   windows, past the testbench's
-                 back to the grid, less than 768 samples   drops only window k+2, and section 3.8    time budget (specification
-                 after window k+1. Its coast reached the   says so.                                  14.3)
+E-1    high      After the tracked timing has drifted      The tracker's loss-of-lock move is set    run drift_loss, outside the
+                 more than 328 samples later than the      and cleared only by measured windows      bench list for its length
+                 grid, a loss of lock moves window k+2     (eco/tracker.patch). The same case then   (specification 14.1); it
+                 back to the grid, less than 768 samples   drops only window k+2, and section 3.8    fails without the tracker
+                 after window k+1. Its coast reached the   says so.                                  patch (run r20)
                  tracker ahead of window k+1's report and
                  cleared the move for window k+3, so one
                  chain stayed on the grid and every one
@@ -233,9 +233,10 @@ E-3    low       After a dropped window, STATUS[15:8]      Specified: the field 
                  closed window.                            that was not opened. Release 1.0 did the
                                                            same for a window that ran as a ghost.
 
-E-4    low       Specification 7.1 gave 29 cycles for      Corrected: 29 cycles with timing valid,   test=races, 29 cycles only;
-                 every decision, but one without timing    4 without, TDD read 27 cycles after       no run checks the 4-cycle
-                 valid replies after 4.                    sym_valid.                                reply
+E-4    low       Specification 7.1 gave 29 cycles for      Corrected: 29 cycles with timing valid,   proof of the gate unit, 4
+                 every decision, but one without timing    4 without, TDD read 27 cycles after       and 29 cycles on every
+                 valid replies after 4.                    sym_valid.                                channel (specification 14.2);
+                                                                                                     test=races, 29 cycles
 
 E-5    low       Section 14.3 still listed P-6 and P-7 as  Moved to the closed findings.             specification 14.3
                  open.

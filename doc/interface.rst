@@ -329,8 +329,9 @@ clear-on-read the update stays in the grid in both cases.
 A register read or write of the twiddle table that meets a running transform
 completes after that transform ends, so a transform always uses the table as
 it was at its start. When an access and a transform start fall in the same
-cycle, their order is free. The wait lasts up to a whole transform (about
-5,300 cycles), and the cfg_ack follows it. The table is normally loaded while
+cycle, the access is served first and the transform starts one cycle later,
+so CYCLES reads 5,624 for that window. The wait lasts up to a whole
+transform (about 5,300 cycles), and the cfg_ack follows it. The table is normally loaded while
 CTRL.run = 0.
 
 12.3 SSB message and window numbering

@@ -247,7 +247,9 @@ loss of lock (section 4.4) moves windows k+2 and k+3 back to the nominal grid,
 and when the tracked timing had drifted more than 328 samples later than that
 grid, window k+2 starts less than 768 samples after window k+1 and is not
 opened. Window k+3 and the windows after it lie on the nominal grid and open
-normally.
+normally. The 328 samples are 1,096 less 768 and count window k+1's own
+start, after the corrections of its chain. Where window k+2 is symbol 0,
+which follows 1,160 samples after symbol 55, the figure is 392.
 
 Windows open only while CTRL.run = 1. A window that is open when CTRL.run
 falls finishes normally, and when CTRL.run rises again the windows are placed
@@ -1151,17 +1153,48 @@ ssb_start, tdd_gap  model cases, start near a period boundary, silent windows;
                     in ssb_start then start counts that place a window 100 to
                     768 samples behind an open one (section 14.2)
 resets              each reset alone and all together at minimum length, scan
-                    shift, rst_cfg_n with a twiddle read pending
+                    shift, rst_cfg_n with a twiddle read pending; then a
+                    twiddle read that meets a transform start, and a window
+                    not opened after a corrected one (section 14.2)
 readout_reset       core reset during a stalled readout
 grid_init           grid initialization, readout commands, register decode
 sample_reset        a sample link reset in mid-stream
 races               requests that meet (section 14.2)
 ==================  ==========================================================
 
+One more run of the same testbench, drift_loss, is kept out of the bench
+list because of its length and is run on its own by make, in about 30 s of
+four-state simulation (about 200 s in the two-state build). Channel 0
+receives noise symbols with a true cyclic prefix, and the 16 samples on each
+side of a prefix repeat inverted 1,024 samples later, so that the peak lane
+is always the one nearest the prefix. From symbol 3 on, the prefix of every
+odd symbol lies one sample later than the one before, 27 samples a TDD
+period, and both chains follow with corrections of +1. With four lanes a
+correction moves a chain by at most one sample, so the drift passes 328
+samples only after about 660 windows. Once a window lies 336 samples behind
+the grid, the prefixes step back 8 samples, and four corrections of -2 lose
+the lock at window k. From window k+2 on the prefixes lie on the nominal
+grid, and after the lock returns they move 2 samples later. WINDOWS and
+STATUS are read after every close, which places each window within about
+35 samples, and every window is checked against the position recursion, the
+spacing rule, the correction rule and the lock rules, fed with the
+corrections read. The run also checks that window k+2 alone is not opened,
+with STATUS.overrun set and the grid entries of its symbol unchanged, that
+windows k+3 and later lie on the nominal grid and add power to all 66 RBs of
+their symbols, that the lock returns at window k+6, and that each chain then
+moves by exactly +2 with the lock held. Without the tracker change of
+release 1.1 the run fails, as design review E-1 describes.
+
+The gate's reply cycle is not seen at the ports. sym_valid and gate_valid
+run between the top and the partitions, and a reply without timing valid
+carries enable 0, which the partition treats at the window's close as a
+window with no decision. The reply cycle is therefore proved on the gate
+unit (section 14.2) rather than simulated.
+
 14.2 Timing rules checked at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The runs races and ssb_start check the rules below. In races, channels 0 and
+The runs races, ssb_start and resets check the rules below. In races, channels 0 and
 1 get the same samples on sample clocks of the same phase, so that their
 partitions run alike to the cycle.
 
@@ -1204,7 +1237,49 @@ window spacing (section 3.8)    In ssb_start a start count places a window
                                 STATUS.overrun is set below 768 samples and
                                 stays clear after W1C for the next window, and
                                 the dropped window's symbol stays empty.
+twiddle access at a transform   In resets, channel 1's first sample is
+start (section 13.6,            delayed so that a twiddle read is pending in
+interface 12.2)                 the sequencer in the cycle in which the
+                                transform of its second window (half 1) would
+                                start. The read completes without waiting
+                                for the transform, and CYCLES must read
+                                exactly 5,624.
+STATUS[15:8] of a window that   In resets, the tail of channel 1's second
+is not opened (interface 11)    window repeats the head samples of tracker
+                                lane 3 and negates those of lanes 0 to 2, and
+                                STATUS[15:8] must read +1. CTRL.run then
+                                falls, and a STATUS read 4 to 23 cycles after
+                                the third window, which is not opened, has
+                                been judged must read 0 in [15:8].
 ==============================  ==============================================
+
+The reply cycle of the gate decision is proved on the gate unit of release
+1.1 for each channel, by unbounded model checking from any state after the
+first core reset. Every input is free except sym_valid, and a core reset
+may come in any cycle. A decision starts with sym_valid in cycle t and takes
+its path from timing valid[c] in cycle t + 1. A decision cut by a core reset
+is not judged. The properties are given in the following table.
+
+==============================  ==============================================
+property                        statement
+==============================  ==============================================
+reply without timing valid      gate_valid in cycle t + 4
+reply with timing valid         gate_valid in cycle t + 29
+one reply                       from t + 1 to t + 29, gate_valid is low except
+                                in the reply's cycle
+no other reply                  gate_valid is high only in the reply cycle of
+                                a decision
+==============================  ==============================================
+
+The proof assumes that sym_valid of one channel comes at most once in 29
+cycles. Section 3.8 keeps opened windows at least 768 samples, over 6,000
+cycles, apart. With a spacing of 28 cycles the proof fails, because a reply
+can then fall within the next decision. Both reply cycles are reached on
+every channel under the same assumption. A gate that replies one cycle late
+without timing valid, or one cycle early with it, fails the proof with a
+counterexample. The proof covers the RTL of the gate unit only, not the
+netlist, the reply's contents or the path from an SSB message to timing
+valid.
 
 The testbench sees neither sym_valid nor gate_valid. It times its SSB
 messages from the clk_smp edges that take a window's samples, and infers a late
@@ -1224,6 +1299,16 @@ SSB message's cycle to PERIOD[c] holding it                 3
 last sample of a window on smp_iq to its first grid update  5,272
 cfg_req rising to a partition register write                15
 last sample of a window on smp_iq to RB 65 entering CYCLES  5,657
+first clk_core edge after the clk_smp edge that takes a     33
+window's last sample, to the cycle in which its transform
+would start
+cfg_req rising to a twiddle access pending in the           17
+sequencer
+first clk_core edge after the clk_smp edge that takes the   17
+last sample of a window not opened, to STATUS[15:8]
+showing its judgement
+cfg_req rising to the cycle whose value a register read     15
+returns
 ==========================================================  ======
 
 14.3 Findings
@@ -1238,36 +1323,64 @@ behind an open one (8,801 cycles at 300 samples). Sections 3.8, 7.1 and 13.6
 give the rules that close them, and the runs races and ssb_start check them
 (section 14.2).
 
-The findings that stay open are listed in the following table.
+Release 1.3 closes the items below, which release 1.1 left open.
+
+- The drop after a loss of lock that follows a long drift (design review
+  E-1) is covered by the run drift_loss (section 14.1), which fails without
+  the tracker change of release 1.1. With four lanes a correction moves a
+  chain by at most one sample, so such a drift takes at least 658 windows,
+  not the 100 or so that release 1.1 gave.
+- The gate's reply 4 cycles after sym_valid without timing valid (design
+  review E-4) is proved together with the 29-cycle reply (section 14.2).
+- The partition mutant report[0] stuck at 0 for event_measured is caught in
+  resets by a STATUS read during the lane search that it starts after a
+  window that is not opened.
+- The partition mutant with bit 2 of the incremented CYCLES count of half 1
+  inverted is caught in resets by a twiddle access at a transform start.
+  The count starts at 5, so the mutant is exact at every even step, and for
+  a transform that starts on time RB 65 enters the count at an even step.
+  races therefore read 5,623 with the mutant, and the one-cycle delay of a
+  twiddle access moves RB 65 to an odd step.
+- The partition mutant with bit 0 of event_measured cleared by each report
+  of a window that is not opened is unreachable (section 14.4).
+
+Interface section 12.2 left free the order of a twiddle access and a
+transform start that fall in one cycle, while section 13.6 gives it. The
+interface now states it as well. Section 3.8 now gives the 392-sample figure
+for a window k+2 that is symbol 0.
+
+The findings and weaknesses that stay open are listed in the following
+table.
 
 ==============================  ==============================================
 finding                         state
 ==============================  ==============================================
-a drop after a loss of lock     Section 3.8 drops window k+2 when a loss of
-                                lock at window k follows a drift of more than
-                                328 samples. No run drives such a drift, which
-                                takes about 100 windows. The case was worked
-                                through a simulation of the partition's
-                                capture and tracker alone, outside the
-                                testbench.
 sample FIFO full flag           It cannot rise under the clocking of section
                                 9, so no run shows what the partition does
                                 when it is full.
-partition mutant: report[0]     Reachable, not tested. A window that is not
-stuck at 0 for event_measured   opened in slot 0 then runs the lane search,
-                                so STATUS[15:8] turns 0 about 28 cycles later.
-                                A STATUS read in that time, after CTRL.run
-                                falls while the channel corrects, shows it.
-partition mutant: bit 0 of      Not decided. It needs a window of chain 1
-event_measured cleared by each  that is not opened to end while a closed
-report of a window that is not  window of chain 0 waits for the tracker.
-opened                          Windows of one placement end about 1,096
-                                samples apart, so only a start count with a
-                                WINDOW change between two windows could bring
-                                that about.
-partition mutant: bit 2 of the  Not analysed. The mutant of the release 1.1
-incremented CYCLES count of     draw survives every run, races included,
-half 1 inverted                 although races checks CYCLES of both halves.
+drift_loss covers one case      It drives channel 0 alone, at T = 96, with the
+                                reset TRACK values and one seed. Max-hold
+                                codes and CYCLES after the loss are not
+                                checked. Reading WINDOWS after each close
+                                places a window within about 35 samples only,
+                                so the drift of more than 328 samples is
+                                established through the position recursion
+                                fed with the corrections read.
+the gate proof's reach          It covers the RTL of the gate unit, not the
+                                netlist, the reply's contents or the path
+                                from an SSB message to timing valid. Its
+                                spacing assumption of 29 cycles follows from
+                                section 3.8 for opened windows; no section
+                                states a spacing in cycles across a sample
+                                reset or a new placement.
+measured latencies              races, ssb_start and resets place their
+                                requests with the latencies of section 14.2.
+                                An RTL change that moves one makes those
+                                checks fail with an offset message.
+twiddle value in resets         The value returned by the twiddle read that
+                                meets a transform start is not checked,
+                                because the scan shift earlier in the run may
+                                have changed the table.
 scan in the testbench           The testbench checks only that scan_out is
                                 known. The chains are shifted by the
                                 project's scan check on the final netlists.
@@ -1344,4 +1457,23 @@ at 1                                       after a sample reset, for a window
                                            before any close reads it, and no
                                            window opens while a closed one
                                            waits for the transform.
+partition, capture: bit 0 of               It matters only between the close
+event_measured cleared by each report of   of an opened window of chain 0 and
+a window that is not opened                the cycle in which the tracker
+                                           takes its event, and a clear in
+                                           the close's own cycle is
+                                           overridden. Closes of opened
+                                           windows lie at least 728 samples
+                                           apart, so that event waits at most
+                                           behind the coast of a window that
+                                           began without a slot one sample
+                                           before, and it is taken 3 cycles
+                                           after that sample arrives. A
+                                           report of a window that is not
+                                           opened comes one cycle after its
+                                           last sample arrives, and samples
+                                           arrive at least 7 cycles apart, so
+                                           none falls in between. Two random
+                                           runs of 2 ms each (626 closes, 397
+                                           such reports) never met the case.
 =========================================  ===================================

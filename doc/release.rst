@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : Crosswind-RTSA releases 1.2, 1.1 and 1.0
+.. release.rst : Crosswind-RTSA releases 1.3 to 1.0
 .. ============================================================================
 
 ================================
@@ -7,10 +7,56 @@ Crosswind-RTSA releases
 ================================
 
 -----------------
-1 Release 1.2
+1 Release 1.3
 -----------------
 
 1.1 Contents
+~~~~~~~~~~~~
+
+Release 1.3 closes the verification of the released function and restores
+the landing checks of the layout. It keeps the layouts of release 1.2
+exactly: ``make signoff`` builds them with the final DEFs of run r18, and no
+RTL, constraint or layout script changes.
+
+The testbench gains the run drift_loss, which drives a loss of lock after
+the tracked timing has drifted more than 328 samples later than the nominal
+grid and checks that window k+2 alone is dropped and that the windows after
+it lie on the grid and carry RB powers (design review E-1, run r20). It is
+too long for the bench's 40 s, so make runs it from the same testbench, in
+``make signoff`` and in CI, and it fails on the RTL without the tracker
+patch of release 1.1. The gate's reply cycles, 4 cycles after sym_valid
+without timing valid and 29 with it, are proved on the gate unit (E-4),
+and a gate one cycle late or early fails the proof. The resets run gains a
+twiddle access at a transform start and a window not opened after a
+corrected one, which catch two partition survivors of release 1.1's
+mutant draw. The third is shown unreachable (specification 14.4).
+
+CI again places the partition, on the patched RTL from which the next
+partition layout starts, and holds the placed design to the placed-design
+rules (no unconstrained endpoint, no constraint that matches nothing, legal
+macros, every supply pin connected), to the floorplan and scan rules, and
+to the equivalence checker's proof against the patched RTL. It runs the
+early sign-off of both levels, the drift run and the gate proof. The
+placed-design check found that the scan stitch left its two lockup latches
+off the supplies until the stage after the clock tree (run r22). The
+released layouts are connected, and CI's placement joins them at the
+stitch.
+
+1.2 Open items
+~~~~~~~~~~~~~~
+
+The three figures of release 1.2 in signoff/pending (clk_core skew and
+insertion of the rebuilt tree, hold at the partitions' inputs at FF), the
+partition's 795 scan hold buffers, and the clk_cfg to clk_fab lockup link
+of chain 19 wait for a later layout release. The equivalence checker's
+proof of the ECO'd partition is described in tools/README.rst, and the
+weaknesses of the testbench are listed in specification 14.3.
+
+-----------------
+2 Release 1.2
+-----------------
+
+2.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.2 lays the top level out again, from its floorplan on, from the
@@ -30,7 +76,7 @@ derive the demand again, and the design review's section 5 lists the
 review of the change. The hand-off gains rtsa_top.scan_chains.txt, the
 order of the top's chains with each element's polarity.
 
-1.2 Figures before and after
+2.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the top's figures of release 1.1 (run r15) and release 1.2
@@ -55,7 +101,7 @@ IR drop                             1.03%               1.03%
 sign-off                            SIGNOFF PASS        SIGNOFF PASS
 ==================================  ==================  ==================
 
-1.3 Open items
+2.3 Open items
 ~~~~~~~~~~~~~~
 
 The skew and insertion of the rebuilt tree and the hold at the partitions'
@@ -68,10 +114,10 @@ the gate's 4-cycle reply without timing valid (E-4), and the equivalence
 checker ends INCONCLUSIVE on the ECO'd partition's final netlist.
 
 -----------------
-2 Release 1.1
+3 Release 1.1
 -----------------
 
-2.1 Contents
+3.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.1 closes two functional faults of release 1.0 that its own
@@ -95,7 +141,7 @@ hold, routes only the changed nets, extracts, repairs once more where the
 extracted wires need it, and writes the database, DEF, netlist, SPEF and
 GDS. The top's ECO times against the ECO'd partition's views.
 
-2.2 Ports and registers
+3.2 Ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No port, pin, pin shape or outline changes at either level, which the
@@ -118,7 +164,7 @@ top registers           four new flops, u_gate.g_channel[c].period_kept, each
                         a scan flop in the top's chain 18 or 19
 ======================  =======================================================
 
-2.3 Items of release 1.0 that it closes
+3.3 Items of release 1.0 that it closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Repeated SSB messages for one channel no longer delay the gate's reply
@@ -132,10 +178,10 @@ every project check passed on those layouts. The README lists what stays
 open.
 
 -----------------
-3 Release 1.0
+4 Release 1.0
 -----------------
 
-3.1 Contents
+4.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.0 is Crosswind-RTSA at full size in ASAP7 at 1.0 GHz: rtsa_top with
@@ -166,7 +212,7 @@ The hand-off folder holds, for each level, the GDS, the LEF, Liberty and SPEF
 at SS, TT and FF, the final netlist, an SDC of each mode and corner that
 reads without the sign-off command's helper, and the hold-buffer report.
 
-3.2 How to rebuild
+4.2 How to rebuild
 ~~~~~~~~~~~~~~~~~~
 
 Each command below runs from a clean checkout of commit dceb363 with build/
@@ -184,7 +230,7 @@ command                result                                                   
                        equivalence, early sign-off, failing cases)
 =====================  ============================================================  ===========
 
-3.3 Open items
+4.3 Open items
 ~~~~~~~~~~~~~~
 
 signoff/pending has no row. The items below stay open in this release.
