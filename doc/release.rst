@@ -48,9 +48,13 @@ stitch.
 The three figures of release 1.2 in signoff/pending (clk_core skew and
 insertion of the rebuilt tree, hold at the partitions' inputs at FF), the
 partition's 795 scan hold buffers, and the clk_cfg to clk_fab lockup link
-of chain 19 wait for a later layout release. The equivalence checker's
-proof of the ECO'd partition is described in tools/README.rst, and the
-weaknesses of the testbench are listed in specification 14.3.
+of chain 19 wait for a later layout release. The bench's twelve runs took
+53 and 55 s by the sign-off command on a quiet machine, against the bench's
+40 s, where the release 1.2 testbench took 49 and 51 s in the same hour
+(run r24, signoff/pending). The equivalence checker proves the ECO'd
+partition only with the first tick of each clock left uncompared (run r23,
+tools/README.rst), and the weaknesses of the testbench are listed in
+specification 14.3.
 
 -----------------
 2 Release 1.2
