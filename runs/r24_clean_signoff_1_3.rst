@@ -65,7 +65,7 @@ The equivalence checker on the ECO'd partition
 
 ``make equiv-eco-channel equiv-eco-channel-bad``, with the rule of commit
 81e149a, then ran in this build on the ECO'd partition of this run (run
-r23). Both steps, the reference and netlist included, took 64 s.
+r23). Both steps, the reference and netlist included, took 44 s.
 
 ::
 
