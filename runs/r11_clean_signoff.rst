@@ -7,7 +7,7 @@ Run r11: clean sign-off
 ==================================
 
 Commit 85cc892 was cloned into a new checkout whose build folder was an
-empty folder under /var/cache, and ``make signoff SIGNOFF_FLAGS=--record``
+empty folder outside the checkout, and ``make signoff SIGNOFF_FLAGS=--record``
 was run there at the pinned 8 threads. It built both levels from the RTL to
 GDS and their hand-off views, ran the sign-off command on the partition and
 then on the top, and ran the project's checks (make checks). Every step

@@ -9,7 +9,7 @@ Run r13: release sign-off
 Commit dceb363 holds everything that the build reads for release 1.0: the
 clock-tree changes of r10, the hand-off steps of r12 and the testbench of
 r08 with its new run. It was cloned into a new checkout whose build folder
-was an empty folder under /var/cache, and a plain ``make signoff`` was run
+was an empty folder outside the checkout, and a plain ``make signoff`` was run
 there at the pinned 8 threads, without --record, so that the sign-off
 command's record check compared the run's figures with those of r11. Every
 step passed, and the run took 44 min 22 s.

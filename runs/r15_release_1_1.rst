@@ -6,8 +6,8 @@
 Run r15: release 1.1 sign-off
 ==================================
 
-A new checkout of commit 48ec373 was built with an empty build folder under
-/var/cache, and ``make signoff`` was run there at the pinned 8 threads with
+A new checkout of commit 48ec373 was built with an empty build folder outside
+the checkout, and ``make signoff`` was run there at the pinned 8 threads with
 --record. It rebuilt release 1.0 to GDS, applied the ECO to both levels,
 ran the sign-off command on both ECO'd levels and the project's checks on
 their layouts, in 62 minutes. The 1.0 final DEFs built on the way had the

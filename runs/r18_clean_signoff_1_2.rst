@@ -6,8 +6,8 @@
 Run r18: release 1.2 clean sign-off
 =====================================
 
-A clean clone of commit 0ecbe1f, with build/ an empty folder under
-/var/cache, ran one uninterrupted ``make signoff`` in 62 minutes 38
+A clean clone of commit 0ecbe1f, with build/ an empty folder outside
+the checkout, ran one uninterrupted ``make signoff`` in 62 minutes 38
 seconds (15:23 to 16:26). It built releases 1.0 and 1.1 on the way and the
 1.2 top from them, then ran the sign-off command on the partition and on
 the 1.2 top and the project's checks on the 1.2 layouts. Nothing in it was

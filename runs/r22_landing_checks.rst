@@ -71,7 +71,6 @@ the tree (the 1.0 placement: +45.3 and -1.4 ps), 4,146.2 um2 of cells and
    PASS  utilization            54.0% (synthesized cells 3625 um2 + SRAMs 3160 um2 over 12562 um2, aim 53 +- 2%)
    PASS  scan chains            4 chains (expected 4), flops per chain 1256 1256 1256 1255
    PASS  scan clock domains     2 links between clock trees, 2 with a lockup latch
-   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
    mutated netlist rejected as expected (exit 1)
    SIGNOFF PARTIAL rtsa_channel-eco (not signed off): 5 passed; ...
    SIGNOFF PARTIAL rtsa_top-1.2 (not signed off): 4 passed; not applicable: placement; ...
@@ -79,11 +78,15 @@ the tree (the 1.0 placement: +45.3 and -1.4 ps), 4,146.2 um2 of cells and
    released: PASS, 16 of 16 properties
    every bad case rejected
 
+The equivalence checker proved the placed patched partition equivalent to
+the patched RTL (exit 0). Its verdict line is in
+tools/logs/equivalence_verdicts.txt.
+
 CI time
 ~~~~~~~
 
-On a clean clone of commit 271a55f, with build/ an empty folder under
-/var/cache, an empty HOME and nothing else running, .ci/run passed in 13
+On a clean clone of commit 271a55f, with build/ an empty folder outside
+the checkout, an empty HOME and nothing else running, .ci/run passed in 13
 minutes 47 seconds. The function checks of each level run on 6 of the 15
 cores and the layout side on 3. The layout side ended after about 10.5
 minutes, and the mutants (699 s at the partition, 824 s at the top) set the

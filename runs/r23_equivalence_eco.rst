@@ -9,14 +9,13 @@ Run r23: equivalence of the ECO'd partition
 Since release 1.1 the equivalence checker had ended INCONCLUSIVE on the
 ECO'd partition's final netlist, so that netlist rested on the sign-off
 command's equivalence check alone. The job of the 1.0 placement, run again
-on the netlist of run r18's build, gave the same answer.
-
-::
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 211 s;
-     no-proof no relation between the registers was found
-   62 compare points are not decided: _4881_[0]@1 ...
-   registers without partner: u_rbpower.u_clock_gate.u_icg_split, u_sequencer.u_windows_gate.u_icg_split
+on the netlist of run r18's build, gave the same answer. The checker used
+up its time budget at 211 s without finding a relation between the
+registers and ended INCONCLUSIVE (exit 2) with 62 compare points
+undecided. It reported the two clock gate copies
+(u_rbpower.u_clock_gate.u_icg_split and
+u_sequencer.u_windows_gate.u_icg_split) as registers without a partner.
+Its lines are in tools/logs/equivalence_verdicts.txt.
 
 Diagnosis
 ~~~~~~~~~
@@ -31,7 +30,8 @@ so the ECO'd cones, the hold buffers and the scan logic are not what stops
 it. Each copy's latch powers up apart from its original, and windows_low
 is a counter split 9/7 across one pair, so from power-up it can take a step
 that the RTL never takes. A small design with the same split behaved alike:
-INCONCLUSIVE in mode replace, proved with the first tick left out.
+INCONCLUSIVE when compared from power-up, proved with the first tick left
+out.
 
 Attempts
 ~~~~~~~~
@@ -48,8 +48,8 @@ mode settled                                      INCONCLUSIVE at 526 s, the sam
 registers paired, cloned gates allowed            INCONCLUSIVE, registers unmatched
                                                   (the flops hold the complement)
 first tick of each clock left out alone           INCONCLUSIVE at 353 s
-register map of synthesis alone                   20,664 of 20,664 goals proved, then
-                                                  no proof
+register map of synthesis alone                   all 20,664 goals proved, the netlist
+                                                  left unproved
 register map and first tick left out              EQUIVALENT in 20 s, 497 compare points
 ================================================  =========================================
 
@@ -64,11 +64,10 @@ copy of the netlist, is still rejected.
 ::
 
    register map: 5038 registers, 5170 reference bits
-   Verdict: EQUIVALENT (exit 0): ... settle_on: each_clock, N = 1: ... a tick of clk_core and then one of
-     clk_smp passes after power-up before ports and resets count
-   Found difference for PO: reg_ack
-   Verdict: NOT-EQUIVALENT (exit 1)
    mutated netlist rejected as expected (exit 1)
 
-The committed rule gave the same verdicts on the ECO'd partition of the
-clean build of run r24.
+The equivalence checker proved the ECO'd partition equivalent (exit 0)
+with the first tick of each clock left out, and it found the mutated
+copy's difference at the output reg_ack (exit 1). Its verdict lines are in
+tools/logs/equivalence_verdicts.txt. The committed rule gave the same
+verdicts on the ECO'd partition of the clean build of run r24.

@@ -6,8 +6,8 @@
 Run r24: release 1.3 clean sign-off
 =====================================
 
-A clean clone of commit 3a1c11b, with build/ an empty folder under
-/var/cache, ran one uninterrupted ``make signoff`` in 79 minutes 12 seconds
+A clean clone of commit 3a1c11b, with build/ an empty folder outside the
+checkout, ran one uninterrupted ``make signoff`` in 79 minutes 12 seconds
 (21:12 to 22:31). CI ran on the same machine for its first 19 minutes. It
 built releases 1.0 and 1.1 and the 1.2 top, ran the sign-off command on the
 partition and on the top with the release 1.3 testbench, and ran the
@@ -70,7 +70,9 @@ r23). Both steps, the reference and netlist included, took 44 s.
 ::
 
    register map: 5038 registers, 5170 reference bits
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
    exit 0: proved
-   Verdict: NOT-EQUIVALENT (exit 1)
    mutated netlist rejected as expected (exit 1)
+
+The equivalence checker proved the ECO'd partition equivalent (exit 0) and
+found the mutated copy not equivalent (exit 1). Its verdict lines are in
+tools/logs/equivalence_verdicts.txt.
