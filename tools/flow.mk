@@ -83,10 +83,12 @@ CHANNEL_SCRIPTS = $(addprefix flow/scripts/,channel_pins.tcl channel_macros.tcl 
 place-channel: synth-channel
 	$(call if_changed,$(BUILD)/stamps/place-channel.sha,\
 	  $(CHANNEL_NETLIST) $(CHANNEL_CONFIG) $(CHANNEL_SDC) $(CHANNEL_SCRIPTS),\
-	  rm -rf $(CHANNEL_WORK) && $(CHANNEL_FLOW) place && \
+	  rm -rf $(CHANNEL_WORK) $(addprefix $(BUILD)/stamps/,route-channel.sha gds-channel.sha) && \
+	  $(CHANNEL_FLOW) place && \
 	  echo "rtsa_channel placed: $(CHANNEL_RESULTS)/3_place.odb")
 
-# Later stages start from the stamped placement. The -o names keep the flow
+# Later stages start from the stamped placement and clear the stamps of the
+# stages after them, whose files they remove. The -o names keep the flow
 # from making the netlist again, since synth-channel owns it.
 CHANNEL_STAGES = $(CHANNEL_FLOW) \
   -o $(abspath $(CHANNEL_RESULTS))/1_2_yosys.v -o $(abspath $(CHANNEL_RESULTS))/1_2_yosys.sdc
@@ -95,7 +97,7 @@ CHANNEL_STAGES = $(CHANNEL_FLOW) \
 route-channel: place-channel
 	$(call if_changed,$(BUILD)/stamps/route-channel.sha,\
 	  $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_CONFIG) $(CHANNEL_SDC) $(CHANNEL_SCRIPTS),\
-	  rm -f $(CHANNEL_RESULTS)/[456]_* && $(CHANNEL_STAGES) route && \
+	  rm -f $(CHANNEL_RESULTS)/[456]_* $(BUILD)/stamps/gds-channel.sha && $(CHANNEL_STAGES) route && \
 	  echo "rtsa_channel routed: $(CHANNEL_RESULTS)/5_route.odb")
 
 gds-channel: route-channel

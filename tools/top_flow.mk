@@ -131,10 +131,10 @@ TOP_CORNERS    := SS TT FF
 TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) flow/scripts/top_views.tcl \
   scripts/check_abstract_lef.py $(foreach corner,$(TOP_CORNERS),$(TOP_CHANNEL_VIEWS)/rtsa_channel_$(corner).lib)
 
-#   $(call top_view,CORNER[,VIEW_DIR,TOP_DB,PARTITION_VIEWS])
+#   $(call top_view,CORNER[,VIEW_DIR,TOP_DB,PARTITION_VIEWS,SDC])
 define top_view
 VIEW_CORNER=$1 VIEW_DIR=$(or $2,$(TOP_OWN_VIEWS)) TOP_DB=$(or $3,$(TOP_RESULTS)/6_final.odb) \
-CHANNEL_VIEWS=$(or $4,$(TOP_CHANNEL_VIEWS)) TOP_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
+CHANNEL_VIEWS=$(or $4,$(TOP_CHANNEL_VIEWS)) TOP_SDC=$(or $5,$(TOP_SDC)) FLOW_HOME=$(FLOW_HOME) \
 $(LAYOUT) -threads $(THREADS) -exit flow/scripts/top_views.tcl > $(or $2,$(TOP_OWN_VIEWS))/views_$1.log 2>&1
 endef
 
