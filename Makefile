@@ -11,26 +11,28 @@ include tools/handoff.mk
 include tools/equiv.mk
 include tools/eco.mk
 include tools/release_1_2.mk
+include tools/channel_1_4.mk
+include tools/top_1_4.mk
 include tools/long_runs.mk
 include mk/proofs.mk
 include mk/release_1_3.mk
 include mk/ci.mk
 include tools/ci_partition.mk
 include mk/checks.mk
+include mk/release_1_4.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The default goal builds release 1.3, whose layouts are those of release
-# 1.2: both levels of release 1.0 to GDS,
-# the ECO of each on its routed database (release 1.1), the top laid out
-# again from the 1.1 netlist, and what chip integration takes for each
-# level: GDS, LEF, Liberty and SPEF at every corner, the final netlist, the
-# SDC of both modes at every corner, and the hold buffer report, with the
-# order of the top's chains from release 1.2 on. The partition of release
-# 1.2 is that of release 1.1. handoff-1.1 and
-# handoff-1.0 gather the same for the earlier releases. A hold buffer budget
-# that is exceeded shows in the report and fails only the checks.
+# The default goal builds release 1.4: the partition laid out again from the
+# netlist of release 1.1, the 1.2 top changed by ECO for it, and what chip
+# integration takes for each level: GDS, LEF, Liberty and SPEF at every
+# corner, the final netlist, the SDC of both modes at every corner, the hold
+# buffer report and the order of every chain. The 1.2 top is built on the
+# way, from releases 1.0 and 1.1. handoff-1.3 (the 1.1 partition with the
+# 1.2 top), handoff-1.1 and handoff-1.0 gather the same for the earlier
+# releases. A hold buffer budget that is exceeded shows in the report and
+# fails only the checks.
 HANDOFF     := build/handoff
 HANDOFF_1_1 := build/handoff-1.1
 HANDOFF_1_0 := build/handoff-1.0
@@ -42,7 +44,7 @@ verdict=$$(grep "hold buffer area" $5/$1/$1.hold_buffers.rpt) \
   || { cat $5/$1/$1.hold_buffers.rpt; false; } && echo "$1: $$verdict"
 endef
 
-# $(call gather,FOLDER,CHANNEL_VIEWS,CHANNEL_SDC_OUT,CHANNEL_NETLIST,TOP_RESULTS,TOP_VIEWS,TOP_SDC_OUT)
+# $(call gather,FOLDER,CHANNEL_VIEWS,CHANNEL_SDC_OUT,CHANNEL_NETLIST,TOP_RESULTS,TOP_VIEWS,TOP_SDC_OUT[,TOP_FUNC_SDC])
 define gather
 rm -rf $1 && mkdir -p $1/rtsa_channel $1/rtsa_top
 cp $2/rtsa_channel.gds $2/rtsa_channel.lef $2/rtsa_channel_*.lib $2/rtsa_channel_*.spef \
@@ -52,15 +54,12 @@ cp $5/6_final.gds $1/rtsa_top/rtsa_top.gds
 cp $5/6_final.v $1/rtsa_top/rtsa_top.v
 cp $6/rtsa_top.lef $6/rtsa_top_*.lib $6/rtsa_top_*.spef $7/*.sdc $1/rtsa_top/
 @$(call hold_report,rtsa_channel,$4,$(CHANNEL_SDC),,$1)
-@$(call hold_report,rtsa_top,$5/6_final.v,$(TOP_SDC),--module $4,$1)
+@$(call hold_report,rtsa_top,$5/6_final.v,$(or $8,$(TOP_SDC)),--module $4,$1)
 @echo "hand-off views in $1"
 endef
 
 .PHONY: handoff handoff-1.1 handoff-1.0
-handoff: eco-views-channel eco-handoff-sdc-channel views-top-1.2 handoff-sdc-top-1.2
-	$(call gather,$(HANDOFF),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
-	  $(R12_RESULTS),$(R12_TOP_VIEWS),$(R12_SDC_OUT))
-	cp $(R12_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_top/rtsa_top.scan_chains.txt
+handoff: handoff-1.4
 
 handoff-1.1: eco-views-channel eco-handoff-sdc-channel eco-views-top eco-handoff-sdc-top
 	$(call gather,$(HANDOFF_1_1),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
@@ -73,12 +72,13 @@ handoff-1.0: gds-channel views-channel handoff-sdc-channel gds-top views-top han
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.3 from a clean checkout: releases 1.0 and 1.1 to GDS, the 1.2
-# top, the sign-off command on the partition (that of release 1.1, first,
-# since the top's levels check reads its verdict) and on the 1.2 top, then
-# the project's own checks on the 1.2 layouts, the drift run and the gate
-# proof. One whole sign-off runs at a time. SIGNOFF_FLAGS passes options such as --record, after a change that
-# moves the figures. signoff-1.1 and signoff-1.0 run the same on the earlier
+# Release 1.4 from a clean checkout: releases 1.0 and 1.1 to GDS, the 1.2
+# top, the 1.4 partition and the 1.4 top, the sign-off command on the 1.4
+# partition (first, since the top's levels check reads its verdict) and on
+# the 1.4 top, then the project's own checks on the 1.4 layouts, the drift
+# run and the gate proof. One whole sign-off runs at a time. SIGNOFF_FLAGS
+# passes options such as --record, after a change that moves the figures.
+# signoff-1.3, signoff-1.1 and signoff-1.0 run the same on the earlier
 # releases.
 SIGNOFF_FLAGS ?=
 
@@ -93,8 +93,11 @@ checks=$$?; \
 test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
 endef
 
-.PHONY: signoff signoff-1.1 signoff-1.0
-signoff: handoff
+.PHONY: signoff signoff-1.3 signoff-1.1 signoff-1.0
+signoff: handoff-1.4
+	$(call sign_off,rtsa_channel_1_4,rtsa_top_1_4,checks-1.4)
+
+signoff-1.3: handoff-1.3
 	$(call sign_off,rtsa_channel_eco,rtsa_top_1_2,checks-1.3)
 
 signoff-1.1: handoff-1.1
@@ -106,12 +109,16 @@ signoff-1.0: handoff-1.0
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# handoff         release 1.3: the 1.1 partition, the 1.2 top, the hand-off views (default)
-# handoff-1.1     release 1.1 hand-off views in build/handoff-1.1 (handoff-1.0 likewise)
-# signoff         handoff, the sign-off command on both levels of 1.3, the checks on them
-# signoff-1.1     the same for release 1.1 (signoff-1.0 likewise)
+# handoff         release 1.4: the 1.4 partition, the 1.4 top, the hand-off views (default)
+# handoff-1.3     release 1.3 hand-off views in build/handoff-1.3 (handoff-1.1, handoff-1.0 likewise)
+# signoff         handoff, the sign-off command on both levels of 1.4, the checks on them
+# signoff-1.3     the same for release 1.3 (signoff-1.1, signoff-1.0 likewise)
+# gds-channel-1.4 the 1.4 partition to GDS (also place-, cts-, route-, views-channel-1.4)
+# eco-top-1.4     the 1.2 top changed by ECO for the 1.4 partition (also views-top-1.4)
+# checks-1.4      the project's own checks on the 1.4 layouts, the drift run and the gate proof
+# link-report-1.4 the chain 19 link's buffers and checks, before and after
+# pictures-1.4    the routed 1.4 partition and its hold buffers against 1.1
 # gds-top-1.2     the 1.2 top to GDS (also place-, cts-, route-top-1.2)
-# checks-1.2      the project's own checks on the 1.2 layouts    pictures-1.2  its pictures
 # checks-1.3      checks-1.2, the drift run and the gate proof
 # check-drift-loss  the drift run on the patched RTL (check-drift-loss-bad without the tracker patch)
 # prove-gate      the gate's reply cycles proved (prove-gate-bad on two mutants)

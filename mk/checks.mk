@@ -75,8 +75,11 @@ HOLD_CHECK = $(PYTHON) scripts/check_hold_buffers.py
 HOLD_BAD   = tests/cases/hold_buffers_over
 
 .PHONY: check-hold-buffers-channel check-hold-buffers-top check-hold-buffers-bad
+HOLD_CHANNEL_BUDGETS ?=
+
 check-hold-buffers-channel:
-	$(HOLD_CHECK) --level rtsa_channel --netlist $(CHANNEL_FINAL_NETLIST) --sdc $(CHANNEL_SDC)
+	$(HOLD_CHECK) --level rtsa_channel --netlist $(CHANNEL_FINAL_NETLIST) --sdc $(CHANNEL_SDC) \
+	  $(HOLD_CHANNEL_BUDGETS)
 
 # A release may set budgets below the specification's 10%, in all and by class.
 HOLD_TOP_BUDGETS ?=
@@ -173,13 +176,17 @@ CLOCK_BAD = FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func \
   CHANNEL_NETLIST=$(CLOCK_BAD_OUT)/rtsa_channel.v CHANNEL_SPEF=$(CLOCK_BAD_OUT)/rtsa_channel.spef \
   TOP_SDC=$(CLOCK_BAD_CASE)/rtsa_top.sdc CHANNEL_SDC=$(CLOCK_BAD_CASE)/rtsa_channel.sdc
 
+# The top's functional constraints are TOP_FUNC_SDC, one file.
+TOP_FUNC_SDC ?= constraints/rtsa_top.func.sdc
+
 # $(call timer_runs,SCRIPT,DESIGN,MODES,CORNERS,NAME)
 define timer_runs
 	@mkdir -p $(CHECKS_OUT)/timer; failed=0; \
 	for mode in $3; do for corner in $4; do \
 	  log=$(CHECKS_OUT)/timer/$5_$${mode}_$$corner.log; \
 	  $2 FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    TOP_SDC=constraints/rtsa_top.$$mode.sdc CHANNEL_SDC=constraints/rtsa_channel.$$mode.sdc \
+	    TOP_SDC=$$(test $$mode = func && echo $(TOP_FUNC_SDC) || echo constraints/rtsa_top.$$mode.sdc) \
+	    CHANNEL_SDC=constraints/rtsa_channel.$$mode.sdc \
 	    $(TIMER) -threads $(CHECK_THREADS) -exit $1 > $$log 2>&1 || failed=1; \
 	  if grep -q '^figures:' $$log; then sed -n '/^figures:/,$$p' $$log | sed 1d; \
 	  else tail -3 $$log; failed=1; fi; \

@@ -1,17 +1,6 @@
 # ==============================================================================
-# rtsa_top.shared.toml : sign-off settings of both releases of the top level
+# rtsa_top.shared.toml : sign-off settings of every release of the top
 # ==============================================================================
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/rtsa_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rtsa_top.shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -1,7 +1,7 @@
 # ==============================================================================
 # rtsa_top.toml : sign-off configuration of the top level
 # ==============================================================================
-include  = ["signoff/rtsa_top.limits.toml", "signoff/rtsa_top.shared.toml"]
+include  = ["signoff/rtsa_top.limits.toml", "signoff/rtsa_top.shared.toml", "signoff/rtsa_top.modes.toml"]
 design   = "designs/rtsa_top.json"
 patience = 3
 

@@ -3,7 +3,7 @@
 # ==============================================================================
 # Release 1.2 lays the top out again from its floorplan on, from the netlist
 # of release 1.1, against the release 1.1 partition.
-include  = ["signoff/rtsa_top.limits.toml", "signoff/rtsa_top.shared.toml"]
+include  = ["signoff/rtsa_top.limits.toml", "signoff/rtsa_top.shared.toml", "signoff/rtsa_top.modes.toml"]
 name     = "rtsa_top-1.2"
 design   = "build/eco/source/designs/rtsa_top.json"
 patience = 3

@@ -1,7 +1,7 @@
 # ==============================================================================
 # rtsa_top_eco.toml : sign-off configuration of the release 1.1 top level
 # ==============================================================================
-include  = ["signoff/rtsa_top.limits.toml", "signoff/rtsa_top.shared.toml"]
+include  = ["signoff/rtsa_top.limits.toml", "signoff/rtsa_top.shared.toml", "signoff/rtsa_top.modes.toml"]
 name     = "rtsa_top-eco"
 design   = "build/eco/source/designs/rtsa_top.json"
 patience = 3

@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 # registers at the east edge, with their neighbours, came 55 to 65 ps later
 # than the rest of the partition.
 set split_gap  [expr {40.0 * [$block getDbUnitsPerMicron]}]
-set split_min  8
+# A group under CLOCK_GATE_SPLIT_MIN registers (8 unless the settings say)
+# stays on the gate.
+set split_min  [expr {[info exists ::env(CLOCK_GATE_SPLIT_MIN)] ? $::env(CLOCK_GATE_SPLIT_MIN) : 8}]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# hold_picture.tcl : top layout with the hold buffers marked
+# hold_picture.tcl : a level's layout with the hold buffers marked
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -8,8 +8,13 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $::env(CHANNEL_LEF)
+# The top by default; a partition names its SRAM views in MACRO_LEFS.
+if {[info exists ::env(MACRO_LEFS)]} {
+  foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+} else {
+  read_lef $platform/lef/fakeram7_256x256.lef
+  read_lef $::env(CHANNEL_LEF)
+}
 read_def $::env(TOP_DEF)
 
 # Macro outlines and names only

@@ -14,9 +14,11 @@ estimate_parasitics -placement
 # whose arrival puts the pin about 50 ps ahead of the registers at the slow
 # corner. The early edge gives the SRAM inputs hold margin and the read data
 # more time. Gated branches are left out, since their enables stop the clock.
+# The nearest net whose arrival lies within SRAM_PICK_WINDOW of the target
+# is taken (15 ps unless the settings say).
 set sram_lead   50.0
 set sram_buffer BUFx12f_ASAP7_75t_SL
-set pick_window 15.0
+set pick_window [expr {[info exists ::env(SRAM_PICK_WINDOW)] ? $::env(SRAM_PICK_WINDOW) : 15.0}]
 
 set register_arrivals {}
 foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock==1"] {
@@ -105,12 +107,29 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# The tree nets lie about 30 ps apart in arrival, so a pin can still come
+# well ahead of its target. Where SRAM_CLOCK_BUFFERS lists weaker buffers,
+# such a pin's buffer steps down the list until the pin comes within 5 ps
+# of the target.
+if {[info exists ::env(SRAM_CLOCK_BUFFERS)]} {
+  foreach sram $srams {
+    lassign $sram inst buffer
+    foreach name $::env(SRAM_CLOCK_BUFFERS) {
+      if {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] >= $target - 5.0} break
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+      estimate_parasitics -placement
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 foreach sram $srams {
   lassign $sram inst buffer
   set_dont_touch [get_cells [$buffer getName]]
-  puts [format "sram clock: %s/clk from %s at %.1f ps, registers at %.1f ps (slow)" \
+  puts [format "sram clock: %s/clk from %s at %.1f ps by %s, registers at %.1f ps (slow)" \
     [$inst getName] [[[$buffer findITerm A] getNet] getName] \
-    [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $register_mean]
+    [get_property [get_pins [$inst getName]/clk] arrival_max_rise] [[$buffer getMaster] getName] $register_mean]
 }
 global_connect
 

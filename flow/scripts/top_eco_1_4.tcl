@@ -1,0 +1,76 @@
+# ==============================================================================
+# top_eco_1_4.tcl : release 1.4 edits on the routed 1.2 top
+# ==============================================================================
+# Sourced by eco.tcl once the 1.4 partition views, the 1.4 functional
+# constraints and the top's extracted wires are loaded.
+
+# ------------------------------------------------------------------------------
+# Chain 19 link
+# ------------------------------------------------------------------------------
+# Functional mode no longer times hold from clk_cfg into clk_fab, so the
+# buffers that it had put between the clk_cfg lockup latch and the first
+# readout flop go. The scan pin is joined to the latch output, and the
+# buffers left without loads are swept with the other dead cells.
+proc link_path {net} {
+  set buffers {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list $iterm $buffers]
+      }
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        if {[llength [[[$inst findITerm Y] getNet] getITerms]] > 2} { return {} }
+        set next [[$inst findITerm Y] getNet]
+        lappend buffers $inst
+      }
+    }
+    if {$next eq ""} { return {} }
+    set net $next
+  }
+  return {}
+}
+
+set link_latch ""
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set found [link_path [[$inst findITerm Q] getNet]]
+  if {![llength $found]} continue
+  if {[string match u_readout.* [[[lindex $found 0] getInst] getName]]} {
+    set link_latch $inst
+    lassign $found link_pin link_buffers
+  }
+}
+if {$link_latch eq ""} { error "eco: no lockup latch reaches a readout scan flop" }
+$link_pin disconnect
+$link_pin connect [[$link_latch findITerm Q] getNet]
+puts "eco: [[$link_pin getInst] getName]/SI joined to [$link_latch getName]/Q,\
+  [llength $link_buffers] link buffers left without loads"
+
+# ------------------------------------------------------------------------------
+# Partition inputs
+# ------------------------------------------------------------------------------
+# The router's extraction reaches the partitions' clock pins through the
+# placed trunk about 12 ps sooner at FF than the sign-off command's, so hold
+# into the partitions is repaired here to ECO_BOUNDARY_HOLD on these wires
+# (specification section 13.3). Each short input gets one buffer at a time,
+# kept out of later repair.
+set boundary_target $::env(ECO_BOUNDARY_HOLD)
+set boundary_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rtsa_channel"] -filter "direction == input"] {
+  for {set step 0} {$step < 6} {incr step} {
+    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+    if {![llength $paths]} break
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack >= $boundary_target} break
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name hold_boundary -net_name hold_boundary]
+    set_dont_touch $buffer
+    incr boundary_buffers
+    puts [format "eco: %s at %.1f ps, buffer %s" [get_full_name $pin] $slack [get_full_name $buffer]]
+  }
+}
+puts "eco: $boundary_buffers buffers before partition inputs"
