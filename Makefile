@@ -13,6 +13,7 @@ include tools/eco.mk
 include tools/release_1_2.mk
 include tools/channel_1_4.mk
 include tools/top_1_4.mk
+include tools/equiv_1_4.mk
 include tools/long_runs.mk
 include mk/proofs.mk
 include mk/release_1_3.mk
