@@ -1,36 +1,34 @@
 # ==============================================================================
 # ci_partition.mk : patched partition placed and checked in CI
 # ==============================================================================
-# Included after flow.mk, equiv.mk and eco.mk, whose paths, steps and stamps
-# it uses. No 1.0, 1.1 or 1.2 layout is read or written here.
+# Included after flow.mk, equiv.mk, eco.mk and channel_1_4.mk, whose paths,
+# steps and stamps it uses. No released layout is read or written here.
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# The patched netlist with the partition's own settings, hooks and cell
-# list, as place-channel runs them, through detailed placement in a work
-# folder of its own. The stitch hook also joins its lockup latches to the
-# supplies, which the released partitions left to the stage after the tree.
+# The patched netlist with the 1.4 partition's own settings, hooks, pins and
+# cell list, as place-channel-1.4 runs them, through detailed placement in a
+# work folder of its own.
 CI_PLACED         := $(ECO_CHANNEL)/placed
 CI_PLACED_RESULTS := $(CI_PLACED)/results/asap7/rtsa_channel/base
 CI_PLACED_DB      := $(CI_PLACED_RESULTS)/3_place.odb
 CI_PLACED_DEF     := $(CI_PLACED_RESULTS)/3_place.def
 CI_PLACE_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(CHANNEL_CONFIG)) \
+  DESIGN_CONFIG=$(abspath $(R14_CH_CONFIG)) \
   WORK_HOME=$(abspath $(CI_PLACED)) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_CHANNEL_NETLIST)) \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
-  POST_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/scripts/scan_stitch_supplied.tcl) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: ci-place-channel
 ci-place-channel: eco-synth-channel
 	$(call if_changed,$(ECO_BUILD)/stamps/placed-channel.sha,\
-	  $(ECO_CHANNEL_NETLIST) $(CHANNEL_CONFIG) $(CHANNEL_SDC) $(CHANNEL_SCRIPTS) flow/scripts/scan_stitch_supplied.tcl,\
+	  $(ECO_CHANNEL_NETLIST) $(R14_CH_RELEASED_PINS) $(CHANNEL_SDC) $(R14_CH_SCRIPTS),\
 	  rm -rf $(CI_PLACED) && mkdir -p $(CI_PLACED) && \
 	  { $(CI_PLACE_FLOW) place > $(CI_PLACED)/place.log 2>&1 \
 	    || { tail -20 $(CI_PLACED)/place.log; false; }; } && \
-	  echo "rtsa_channel patched netlist placed: $(CI_PLACED_DEF)")
+	  echo "rtsa_channel patched netlist placed with the 1.4 settings: $(CI_PLACED_DEF)")
 
 # ------------------------------------------------------------------------------
 # Placed-design check
