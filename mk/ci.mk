@@ -25,16 +25,15 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # The function checks of each level and the layout steps run side by side,
 # each in order, and the first failure stops its side. The layout flow is
 # not safe for parallel make, so the sides are separate make runs, and the
-# function logs are printed at the end. They check what release 1.3 ships:
+# function logs are printed at the end. They check what release 1.4 ships:
 # the bench, coverage and mutants of the patched RTL at both levels (the
 # function of release 1.1), the patched partition netlist placed with the
-# partition's settings and held to the placed-design, floorplan and scan
-# rules, its proof against the patched RTL, the early sign-off of the
-# placed partition and of the 1.2 top on its synthesized netlist, the
-# drift run and the gate proof, and the failing cases of the project's
-# checks. The layouts of releases 1.0, 1.1 and 1.2 (which release 1.3
-# ships) are built and signed off by make signoff-1.0, signoff-1.1 and
-# signoff.
+# 1.4 partition's settings and held to the placed-design, floorplan and scan
+# rules, its proof against the patched RTL, the early sign-off of the placed
+# partition and of the 1.4 top on its synthesized netlist, the drift run
+# and the gate proof, and the failing cases of the project's checks. The
+# layouts of every release are built and signed off by make signoff,
+# signoff-1.3, signoff-1.1 and signoff-1.0.
 .PHONY: ci ci-function-channel ci-function-top ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
@@ -48,12 +47,12 @@ ci:
 	test $$layout -eq 0 -a $$channel_status -eq 0 -a $$top_status -eq 0
 
 ci-function-channel:
-	signoff run signoff/rtsa_channel_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CHANNEL_CORES) \
-	  --out $(CI_OUT)/rtsa_channel_eco
+	signoff run signoff/rtsa_channel_1_4.toml --only lock,design,bench,coverage,mutants -j $(CI_CHANNEL_CORES) \
+	  --out $(CI_OUT)/rtsa_channel_1_4
 
 ci-function-top:
-	signoff run signoff/rtsa_top_1_2.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
-	  --out $(CI_OUT)/rtsa_top_1_2
+	signoff run signoff/rtsa_top_1_4.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_4
 
 CI_LAYOUT_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_CORES) CHECK_THREADS=$(CI_LAYOUT_CORES)
 
@@ -65,11 +64,11 @@ ci-layout:
 	$(CI_LAYOUT_MAKE) ci-check-floorplan-channel
 	$(CI_LAYOUT_MAKE) ci-equiv-channel
 	$(CI_LAYOUT_MAKE) ci-equiv-channel-bad
-	signoff run signoff/rtsa_channel_eco.toml --early $(CI_PLACED_DEF) -j $(CI_LAYOUT_CORES) \
-	  --out $(CI_OUT)/rtsa_channel_eco.early
+	signoff run signoff/rtsa_channel_1_4.toml --early $(CI_PLACED_DEF) -j $(CI_LAYOUT_CORES) \
+	  --out $(CI_OUT)/rtsa_channel_1_4.early
 	$(CI_LAYOUT_MAKE) eco-synth-top
-	signoff run signoff/rtsa_top_1_2.toml --early $(ECO_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
-	  --out $(CI_OUT)/rtsa_top_1_2.early
+	signoff run signoff/rtsa_top_1_4.toml --early $(ECO_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_4.early
 	$(CI_LAYOUT_MAKE) check-drift-loss
 	$(CI_LAYOUT_MAKE) prove-gate
 	$(CI_LAYOUT_MAKE) checks-bad
@@ -85,7 +84,7 @@ check-floorplan-channel:
 # The patched partition as CI places it (ci-place-channel)
 ci-check-floorplan-channel:
 	$(FLOORPLAN_CHECK) --level rtsa_channel --def $(CI_PLACED_DEF) \
-	  --config $(CHANNEL_CONFIG) --netlist $(ECO_CHANNEL_NETLIST)
+	  --config $(R14_CH_CONFIG) --netlist $(ECO_CHANNEL_NETLIST)
 
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) --level rtsa_top --def $(TOP_PLACED_DEF) \

@@ -24,17 +24,19 @@ R14_CHECKS = CHANNEL_FINAL_NETLIST=$(R14_CH_RESULTS)/6_final.v \
   HOLD_TOP_BUDGETS="--budget 1.05 --class-budget scan=0.11"
 
 # The floorplan and scan rules on the placed 1.4 partition, its pins against
-# the routed 1.1 partition, the chain 19 link before and after, the drift
-# run and the gate proof.
+# the routed 1.1 partition, its proof against the patched RTL and the
+# proof's failing case, the chain 19 link before and after, the drift run
+# and the gate proof.
 .PHONY: checks-1.4
 checks-1.4: $(R14_TOP_SDC)
 	@$(MAKE) --no-print-directory checks $(R14_CHECKS); checks=$$?; \
 	$(MAKE) --no-print-directory check-floorplan-channel-1.4; floorplan=$$?; \
 	$(MAKE) --no-print-directory check-released-pins-1.4; pins=$$?; \
+	$(MAKE) --no-print-directory equiv-channel-1.4-bad; equiv=$$?; \
 	$(MAKE) --no-print-directory link-report-1.4; link=$$?; \
 	$(MAKE) --no-print-directory check-drift-loss; drift=$$?; \
 	$(MAKE) --no-print-directory prove-gate; gate=$$?; \
-	test $$checks -eq 0 -a $$floorplan -eq 0 -a $$pins -eq 0 -a $$link -eq 0 -a $$drift -eq 0 -a $$gate -eq 0
+	test $$checks -eq 0 -a $$floorplan -eq 0 -a $$pins -eq 0 -a $$equiv -eq 0 -a $$link -eq 0 -a $$drift -eq 0 -a $$gate -eq 0
 
 .PHONY: check-floorplan-channel-1.4
 check-floorplan-channel-1.4:

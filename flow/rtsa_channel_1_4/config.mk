@@ -31,10 +31,11 @@ export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/channel_post_cts_1_4.tcl
 # ------------------------------------------------------------------------------
 # The top's tree is balanced to the released partition's clock window, so the
 # new tree must keep to it. Six rbpower output registers stand 61 um east of
-# their gate and came 30 ps late on its branch, so a group of four or more
-# gets a gate copy. The SRAM clock buffers step down to weaker cells where
-# the nearest tree net would clock an SRAM more than 5 ps ahead of its
-# target, which left three of them 20 ps ahead of the released window.
+# their gate and, on its branch, arrived 34 ps after the released
+# partition's latest register, so a group of four or more gets a gate copy.
+# The SRAM clock buffers step down to weaker cells where the nearest tree
+# net would clock an SRAM more than 5 ps ahead of its target, which left
+# three of them about 10 ps ahead of the released window.
 export CLOCK_GATE_SPLIT_MIN = 4
 export SRAM_CLOCK_BUFFERS   = BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
                               BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
@@ -45,9 +46,11 @@ export SRAM_CLOCK_BUFFERS   = BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP
 # Hold is repaired at the slow and fast corners together with the margins
 # that specification section 13.3 derives for the partition: CTS_HOLD_MARGIN
 # after the tree on the placement's wire estimates, GRT_HOLD_MARGIN on the
-# global routes and ROUTED_HOLD_MARGIN on the extracted routes.
-export CTS_HOLD_MARGIN    = 10
-export GRT_HOLD_MARGIN    = 10
+# global routes and ROUTED_HOLD_MARGIN on the extracted routes. Against the
+# sign-off command's wires, 5 ps covered 99.8% and 99.7% of the links that
+# the first two stages saw under 40 ps (run r25).
+export CTS_HOLD_MARGIN    = 5
+export GRT_HOLD_MARGIN    = 5
 export ROUTED_HOLD_MARGIN = 5
 export HOLD_SLACK_MARGIN  = $(CTS_HOLD_MARGIN)
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/channel_grt_margin_1_4.tcl

@@ -51,6 +51,20 @@ puts "eco: [[$link_pin getInst] getName]/SI joined to [$link_latch getName]/Q,\
   [llength $link_buffers] link buffers left without loads"
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The 1.2 tree holds two leaf buffers that drive nothing. The tree is kept
+# as built, so they stay out of the sweep of cells without loads.
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+  $inst setDoNotTouch 1
+  puts "eco: clock buffer [$inst getName] without loads kept"
+}
+
+# ------------------------------------------------------------------------------
 # Partition inputs
 # ------------------------------------------------------------------------------
 # The router's extraction reaches the partitions' clock pins through the
