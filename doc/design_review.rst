@@ -309,3 +309,121 @@ F-9    low       The script would move a functional load   The step stops unless
 F-10   low       The pin script trusted the released       It stops on another die, a pin shape      top_pins_released.tcl
                  DEF's frame and orientation.              not upright or not centred on its place.
 =====  ========  ========================================  ========================================  ============================
+
+--------------------------------------------
+6 Review of the release 1.4 partition change
+--------------------------------------------
+
+The change of release 1.4 (the partition laid out again with its chains
+ordered along the built clock tree, clock gate copies for groups of four
+registers, SRAM clock buffers stepped down towards their target, the scan
+enable and test mode nets repaired with the case analysis lifted, and hold
+margins of 5 ps in every repair, specification sections 11, 12.4 and 13.3) was
+reviewed with only the requirements, the specification and the change to hand,
+on a trial build with the settings of the release.
+The four chains were traced in the final netlist of a trial build from
+scan_in[3:0] to scan_out[3:0] through buffers and inverters, and compared with
+its chain report, its DEF and its database. The chain links were timed on the
+trial partition alone, with its extracted parasitics, in both modes at FF and
+SS, and the clock arrivals of every register and SRAM clock pin were compared
+with those of the released partition of release 1.1. The chains hold 1,256,
+1,256, 1,256 and 1,255 flops. The two lockup latches stand where chain 0
+passes from the clk_core tree to the clk_smp tree and back (positions 475 and
+782), each clocked by the net of its launching flop, and every flop, latch and
+clock gate has VDD and VSS connected in the database, which the DEF lists by
+wildcard. The chain report agrees with the netlist in order and polarity for
+all 5,025 elements, and the link kinds of 4_scan_order.rpt add up and are
+found again in the final netlist. Every chain link meets hold, as given in the
+following table.
+
+================  ======================  ======================  ======================
+mode and corner   worst chain link        worst link between      worst link into a
+                                          two branches            lockup latch
+================  ======================  ======================  ======================
+func, FF          10.3 ps                 12.5 ps                 28.4 ps
+func, SS          27.0 ps                 46.3 ps                 72.7 ps
+shift, FF         10.3 ps                 12.5 ps                 28.4 ps
+shift, SS         27.0 ps                 46.3 ps                 72.7 ps
+================  ======================  ======================  ======================
+
+The worst link lies inside one leaf (u_fft.u_butterfly.difference[17] to
+difference[0]). The links out of the lockup latches are timed in shift only,
+where they hold by more than 4.9 ns.
+
+The findings are listed in the following table, each with what was done.
+
+=====  ========  ========================================  ========================================  ============================
+id     severity  failing case                              fix or reason for none                    covered by
+=====  ========  ========================================  ========================================  ============================
+G-1    medium    Section 12.4 checked its 10 ps rule on    Section 12.4 states that the rule bounds  sign-off of rtsa_top-1.4,
+                 the ends of the arrival range only. Per   the range, not each register, and that    check-flat-timing (run r28)
+                 register, 884 clk_core registers at SS    the top's ECO times the boundary against
+                 and 702 at FF moved more than 10 ps from  the 1.4 views. The top's sign-off and
+                 the released partition (17.9 ps earlier   flat timing in both modes at SS, TT and
+                 to 15.1 ps later). Of the 103 registers   FF judge the boundary paths.
+                 that launch to output ports, 39 launch
+                 more than 10 ps earlier at SS (13.7 ps
+                 at most), and the 86 capture registers
+                 of input ports arrive up to 15.0 ps
+                 earlier. The 314 clk_smp registers moved
+                 5 to 14 ps earlier.
+
+G-2    medium    A gate copy's branch is not balanced to   Not changed: the copy's registers lie     as G-1
+                 its gate's. The rbpower copy's registers  inside the released range less 10 ps,
+                 (rb_exponent[5:0], which feed             and their output paths are timed at the
+                 rbp_exponent) arrive at 209.3 ps at SS,   top against the 1.4 views, as G-1.
+                 5.7 ps before the earliest of the gate's
+                 own registers and 14.8 ps before the
+                 released 224.1 ps, and launch about 7.5
+                 ps earlier at FF.
+
+G-3    low       Section 12.4 said that both the rbpower   Section 12.4 says that the windows gate   specification 12.4
+                 and the windows gate take a copy from     splits under either rule and that the
+                 release 1.4. The windows gate's far       change adds only the rbpower copy.
+                 group holds 16 registers, which the rule
+                 of eight splits as well.
+
+G-4    medium    The SRAM clock step-down is judged once,  Not changed in release 1.4: every SRAM    check-clock-tree-channel,
+                 on placement estimates at the slow        clock pin lies within 10 ps of the        specification 14.3
+                 corner, and moves a pin only later. In    released range at SS and FF, and the
+                 the final, g_ring[2] is clocked at 160.5  slew is a tenth of its limit. Choosing
+                 ps at SS, 6.7 ps ahead of its target and  net and cell together against extracted
+                 10.0 ps ahead of the released range. The  arrivals is listed in section 14.3.
+                 list goes on into RVT and LVT cells, and
+                 the weaker cells raise the SRAM clock
+                 slew at SS from about 25 to 33 ps.
+
+G-5    low       The scan_en and test_mode nets are        Not changed: the sign-off command reads   sign-off electrical of
+                 repaired once, on placement estimates     the slew of every pin, constant nets      rtsa_channel-1.4
+                 after the tree. In the final, with the    included, and passes them. Listed in
+                 router's wires and the case analysis      section 14.3.
+                 lifted, the scan_en tree reaches 263 ps
+                 at SS, under the 320 ps limit but over
+                 the repair's aim of 224 ps.
+
+G-6    medium    The settings cited a derivation of the    Section 13.3 derives the partition's      specification 13.3,
+                 partition's margins that section 13.3     margins against the sign-off command's    check-flat-timing (run r28)
+                 did not hold. A coverage of links says    wires, over every scan input and every
+                 nothing of SRAM pins and boundary         pin that a hold buffer drives, and
+                 inputs, and 5 ps answers neither reason   states that flat timing of the 1.4
+                 for the 18 ps of release 1.0 (flat        layouts reads the partition's worst hold
+                 timing 4 to 6 ps worse, shift port        as timing alone does, and that the
+                 budgets).                                 sign-off command times shift at every
+                                                           corner.
+
+G-7    low       The first clk_core run of chain 0 ends    Section 11 states the link. The rule is   specification 11
+                 at the east edge, so scan_lockup_1's      not changed, since the link is a
+                 output runs 164.6 um through an inverter  half-cycle path in shift and costs two
+                 pair to the first clk_smp flop at the     inverters.
+                 west end. It holds by 5.2 ns in shift,
+                 but neither section 11 nor the order
+                 report shows it.
+
+G-8    low       Figures disagreed between the settings,   Each figure is given from run r25 in all  specification 12.4, settings
+                 the post-tree hook and section 12.4       three places, and the arrival table is
+                 (SRAM pins 20 against 10 ps ahead,        of the final partition.
+                 rbpower 30 against 34 ps late, scan_en
+                 335 against 336 ps), and the 1.4 arrival
+                 column of 12.4 was 0.3 to 0.7 ps off the
+                 final.
+=====  ========  ========================================  ========================================  ============================

@@ -19,16 +19,21 @@ The block is built in ASAP7 at 1.0 GHz. A chip holds one top level
 (rtsa_top), which contains four copies (u_chan0 to u_chan3) of the hardened
 channel partition (rtsa_channel).
 
-The hand-off folder holds release 1.2 (Crosswind-RTSA releases, section
-1): the partition of release 1.1 and a top laid out again from the 1.1
-netlist. The outlines, pins, pin shapes and ports of both levels are those
-of release 1.0, so a floorplan built on the 1.0 abstracts takes the 1.2
-views unchanged. The top's timing views, SPEF, netlist and GDS are new. Its
-scan chains 16 to 19 follow the built clock tree, and flops have moved
-between them, so test programs must take the order from
-rtsa_top.scan_chains.txt, which also gives the polarity of the bit at each
-element (specification section 11). ``make handoff-1.1`` and ``make
-handoff-1.0`` still build the earlier folders.
+The hand-off folder holds release 1.4 (Crosswind-RTSA releases, section
+1): the partition laid out again from the 1.1 netlist, and the top of
+release 1.2 changed by ECO for it. The outlines, pins, pin shapes and ports
+of both levels are those of release 1.0, so a floorplan built on the 1.0
+abstracts takes the 1.4 views unchanged. The partition's GDS, abstract,
+timing views, SPEF and netlist are new, and so are the top's, which hold
+the new partition. The chains of both levels follow their built clock
+trees, and flops have moved between the chains of each run, so test
+programs must take the order from rtsa_channel.scan_chains.txt (chains 0
+to 3 of each copy) and rtsa_top.scan_chains.txt (chains 16 to 19), which
+also give the polarity of the bit at each element (specification section
+11). The top's functional SDC of release 1.4 bounds the path from clk_cfg
+to clk_fab and drops its hold check (specification 13.3). ``make
+handoff-1.3``, ``make handoff-1.1`` and ``make handoff-1.0`` still build
+the earlier folders.
 
 --------------------------
 2 Outline and orientation
@@ -335,11 +340,11 @@ scan_in/out[4N]      u_chan N, chain 0               1,256        2
 scan_in/out[4N+1]    u_chan N, chain 1               1,256        0
 scan_in/out[4N+2]    u_chan N, chain 2               1,256        0
 scan_in/out[4N+3]    u_chan N, chain 3               1,255        0
-scan_in/out[16..18]  top, chains 16 to 18            1,349 each   0
-scan_in/out[19]      top, chain 19                   1,347        2
+scan_in/out[16..18]  top, chains 16 to 18            1,350 each   0
+scan_in/out[19]      top, chain 19                   1,348        2
 ===================  ==============================  ===========  ==============
 
-The longest chain is 1,349 flops. A DLLx1 lockup latch on the launching tree
+The longest chain is 1,350 flops (release 1.2 on). A DLLx1 lockup latch on the launching tree
 is placed wherever a chain passes from one clock tree to another. Chain 0 of
 each partition carries the clk_smp flops in the middle of its clk_core run,
 and chain 19 passes from clk_core to clk_cfg and then to clk_fab. Each
@@ -387,8 +392,9 @@ LEVEL.v                            the final netlist
 LEVEL.MODE.CORNER.sdc              constraints of func and shift at SS, TT and FF, with every
                                    clock latency and port delay written as a number
 LEVEL.hold_buffers.rpt             the hold buffers by class against the level's budget
-rtsa_top.scan_chains.txt           the order of the top's chains 16 to 19 from scan_in, with the
-                                   polarity of the bit at each element's input
+rtsa_channel.scan_chains.txt       the order of the partition's chains 0 to 3 from scan_in, with
+                                   the polarity of the bit at each element's input
+rtsa_top.scan_chains.txt           the order of the top's chains 16 to 19, in the same form
 =================================  ============================================================
 
 The top's abstract leaves the PLL keep-out free of any shape on M1 to M7,

@@ -693,7 +693,9 @@ aside. The four copies of the partition have equal chains. The ECO of
 release 1.1 adds four flops at the top (u_gate.g_channel[c].period_kept),
 each linked into the chain of a flop that feeds it, right after that flop.
 Release 1.2 lays the top out again from the 1.1 netlist, whose 5,398 flops
-the stitch deals out in four chains of at most 1,350.
+the stitch deals out in four chains of at most 1,350. Release 1.4 lays the
+partition out again from the same netlist, and its chains keep their
+lengths.
 
 ==================  ==============================  ==============================  ==============================
 chain               release 1.0                     release 1.1                     release 1.2
@@ -702,8 +704,8 @@ partition, 0 to 3   1,256  1,256  1,256  1,255      1,256  1,256  1,256  1,255  
 top, 16 to 19       1,349  1,349  1,349  1,347      1,349  1,349  1,350  1,350      1,350  1,350  1,350  1,348
 ==================  ==============================  ==============================  ==============================
 
-Order along the clock tree (release 1.2, top level)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Order along the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stitch runs after global placement, before the clock tree exists. A
 link between neighbours in placement then often joins two branches of one
@@ -752,9 +754,37 @@ between two branches                  1,915         81
 
 Of the 81 links between branches, 33 launch earlier than they capture at
 the fast corner (by up to 21.4 ps before repair). Their median length is
-5.2 um and the longest is 142 um. The partition is not laid out again in
-release 1.2 and keeps the stitch order; section 13.3 gives what the rule
-would recover there.
+5.2 um and the longest is 142 um.
+
+From release 1.4 the partition, laid out again, follows the same rule from
+scan_in[0]. Its runs are the clk_core flops of chain 0 up to the clk_smp
+flops, the clk_smp flops, and the clk_core flops of the rest of chain 0 and
+of chains 1 to 3, so its two lockup latches keep their places. Placement
+repair puts inverter pairs as well as buffers on some links. The rule
+follows both, a link keeps none of them once the flops are linked again,
+and a head's inverters count in the polarity. The stitch joins the lockup
+latches to VDD and VSS at once. The layout writes the partition's order to
+rtsa_channel.scan_chains.txt in the hand-off, in the same format as the
+top's, and the project's scan shift check flushes all four chains of the
+final netlist. The table below counts the partition's links in the stitch
+order of the 1.4 placement and after the rule (run r25).
+
+====================================  ============  ============
+link                                  stitch order  release 1.4
+====================================  ============  ============
+inside one leaf                       2,843         4,831
+between leaves of one branch          1,104         163
+between two branches                  1,070         23
+====================================  ============  ============
+
+Of the 23 links between branches, 10 launch earlier than they capture at
+the fast corner, by up to 4.8 ps before repair. Their median length is
+2.6 um and the longest is 70.2 um.
+
+The first clk_core run of chain 0 ends at the east edge, so the output of
+scan_lockup_1 runs 164.6 um through an inverter pair to the first clk_smp
+flop in the west. The link is a half-cycle path in shift and holds by more
+than 5 ns, so the rule leaves it.
 
 ----------------------------
 12 Floorplan and clocking
@@ -886,7 +916,32 @@ Inside a partition, a clock gate whose registers form two groups more than
 40 um apart gets a copy for the smaller group, placed at that group's
 centre. The rbpower gate is split so: its output registers stand at the east
 edge, 62 um from the rest of the unit, and behind one gate they arrived 55 to
-65 ps after the partition's other registers.
+65 ps after the partition's other registers. A group of fewer than eight registers
+stayed on its gate up to release 1.3. In the release 1.4 placement only six
+rbpower output registers stand at the east edge, 61 um from their gate, and
+on its branch they arrived 263 ps at SS, 34 ps after the latest register of
+the released partition. From release 1.4 a group of four or more gets a
+copy. The windows gate, whose far group has 16 registers, is split under
+either rule, so the change adds only the rbpower copy.
+
+The top's tree and its hold repair are balanced to the released partition's
+clock arrivals, so a partition laid out again keeps its registers and SRAM
+clock pins within 10 ps of the released range at SS and FF. The rule
+bounds the range, not each register: single registers, the port
+registers among them, move by more than 10 ps. The top's ECO of release
+1.4 times its boundary against the new views and repairs it (section 13.3).
+The table gives the arrivals from the partition's clock pin by the
+project's clock tree check on the partition alone, with the SPEF of the
+flow's final stage (run r25).
+
+==========================  ==================  ==================
+arrivals at SS / FF         release 1.1         release 1.4
+==========================  ==================  ==================
+registers, SS               213.9 to 229.5 ps   209.2 to 228.7 ps
+registers, FF               136.8 to 156.0 ps   135.8 to 162.7 ps
+SRAM clock pins, SS         170.5 to 177.5 ps   160.5 to 174.3 ps
+SRAM clock pins, FF         118.0 to 124.6 ps   109.2 to 128.0 ps
+==========================  ==================  ==================
 
 The clk_fab divider and gate are clocked from the first stage of the delay
 line that holds back the top's own registers, beside the root, so the clk_fab
@@ -894,9 +949,22 @@ registers arrive at about 370 ps at SS, under the 420 ps limit with about
 50 ps in hand and ahead of the clk_core registers. The clk_fab to clk_core
 bits take hold buffers. SRAM
 clock pins are taken off the tree before clock tree synthesis and driven about
-50 ps ahead of the local registers, which eases hold at the SRAM inputs. The
+50 ps ahead of the local registers, which eases hold at the SRAM inputs. Each SRAM clock
+buffer hangs on the nearest tree net whose arrival lies within 15 ps of its
+target. The tree nets lie about 30 ps apart, so in release 1.4 three SRAMs
+came 13 ps ahead of target and 10 ps ahead of the released window. From
+release 1.4 such a buffer steps down to weaker cells (BUFx12f to BUFx8 and
+on) until its pin lies within 5 ps of the target. The
 grid's read-modify-write starts and ends at the same SRAM clock pin, so this
 costs it nothing. The clk_smp trees stay within 350 ps insertion and 80 ps skew.
+
+Both modes hold scan_en and test_mode by case analysis, and the layout
+tools neither estimate nor extract the wires of a constant net, so their
+repairs never see the slew of the scan enable tree. The sign-off command
+reads every wire. In release 1.4 a gate copy hung a 64 um branch of that
+tree on an INVx2, and 18 pins were over the 320 ps limit at SS, the worst
+at 335.5 ps. From release 1.4 the partition's scan_en and test_mode nets are
+estimated and repaired after the tree with the case analysis lifted.
 
 In shift, scan_clk enters each functional tree at its root mux and follows
 the same buffers and gates as the functional clock, so a link inside one
@@ -993,13 +1061,64 @@ on the median and 12.5 ps lower at the 5th percentile, and the margin
 covered 91% of them (run r17). The repair on the global routes and the last
 round on extracted wires take the rest.
 
+The partition derives its margins in the same way, against the wires that
+the sign-off command extracts. Its links are short and none runs on a
+trunk, so its estimates lie closer. On the release 1.4 partition, of 4,690
+links whose estimate after the tree was under 40 ps, the sign-off wires
+gave a fast-corner slack 0.9 ps lower on the median, 2.2 ps lower at the
+5th percentile and 3.4 ps at the 1st, and a 5 ps margin covered 99.7% of
+them. On the global routes the figures were 0.2, 1.6 and 3.6 ps, and 5 ps
+covered 99.6% (run r25). The partition therefore keeps 5 ps in hand at all
+three stages. Up to release 1.3 it kept 18 ps after the tree and on the
+global routes, to allow for flat timing reading its hold 4 to 6 ps worse
+than timing alone and for the port budgets of shift. On the 1.4 layouts
+flat timing reads the partition's worst hold at FF as the partition alone
+does, and the sign-off command times shift at every corner. The table
+gives the hold buffers that each stage adds.
+
+============================  ==================  ==================
+hold buffers added            release 1.1         release 1.4
+============================  ==================  ==================
+margin in hand                18 / 18 / none ps   5 / 5 / 5 ps
+after the tree                905                 139
+on the global routes          137                 97
+on the extracted routes       none                0
+by the 1.1 ECO                5                   none
+in the final netlist          1,047 (1.94%)       236 (0.50%)
+============================  ==================  ==================
+
+The repair on the global routes adds about 100 buffers whatever its margin.
+Its worst end before repair was start_count_q[15], a register fed from an
+input port, at +1.0 ps with 5 ps in hand (+5.1 ps with 10 ps). With 10 ps in
+hand at both stages the partition had 241 buffers, and with 10 ps after the
+tree and 5 ps on the global routes 257 (run r25). A smaller margin would
+remove few of the 236.
+
+At the top's ECO of release 1.4 the hold into the partitions' inputs is
+repaired to 25 ps at FF on the router's wires, and the rest of the top to
+5 ps. The router's extraction reaches the partitions' clock pins through
+the placed trunk sooner than the sign-off command's, and on the five
+partition inputs nearest to their limit in release 1.2 it read hold 10.1
+to 11.9 ps better at FF. The 12.4 ps aim of release 1.4 and 11.9 ps make
+24.3 ps, rounded up to 25 ps. The repair puts one buffer at a time before
+an input that falls short (run r27).
+
 The SI pins of the scan flops have a hold check that no condition disables,
 so functional mode repairs the chain links too. Inside each clock's tree it
 sees the clock arrivals of shift, since scan_clk follows the same buffers
-and gates (section 12.4). The one exception is the link from the clk_cfg
-lockup latch into the first clk_fab flop of chain 19, which functional mode
-times for hold across two unrelated clocks, and which takes 12 to 18 hold
-buffers that shift does not need. It is listed in section 14.3.
+and gates (section 12.4). The one exception was the link from the clk_cfg
+lockup latch into the first clk_fab flop of chain 19. Up to release 1.3,
+functional mode timed it for hold across two unrelated clocks, and its
+repair put 14 buffers there that shift does not need. From release 1.4
+the functional constraints relate clk_cfg and clk_fab as they relate
+clk_cfg and clk_core, with a bound of 1,000 ps where a path crosses and no
+hold check. No functional path crosses between the two clocks and none
+runs from clk_fab to clk_cfg, so the bound and the exception name the
+direction from clk_cfg alone, and the link's hold check stays in shift, where scan_clk drives both ends. The
+1.4 top's ECO takes the 14 buffers off, and the link's hold in shift is
++4,897.6 ps at FF (run r27). The change stands in a file of its own that
+only the 1.4 flow and sign-off read, so that releases 1.0 to 1.3 keep
+their constraints.
 
 Demand by kind of path
 ......................
@@ -1039,11 +1158,14 @@ buffers in release 1.1 (1.86%). Most of them are padding of ends that met
 the margin (run r16), and the repair pads fewer ends where fewer lie near
 the margin, so the release 1.2 top is expected under 1.5% in all.
 
-The partition's chains keep the stitch order in release 1.2. Of its 1,047
-hold buffers (1.94%), 795 are on chain links, 646 of them on the 1,129
-links between two of its 21 branches (run r16). The same ordering would
-leave about 25 such links and recover most of the 795, which take 1.41% of
-the partition's area, when it is laid out again.
+The partition's chains kept the stitch order up to release 1.3. Of its
+1,047 hold buffers (1.94%), 795 were on chain links, 646 of them on the
+1,129 links between two of its 21 branches (run r16), and 252 stood at its
+input ports. Release 1.4 lays the partition out again with its chains
+ordered along the tree (section 11), which leaves 23 links between
+branches. Its hold buffers are 236 (0.50%), 7 of them on chain links
+(0.01%) and 228 at its input ports (0.48%), by the project's hold-buffer
+check (run r25).
 
 13.4 Timing exceptions in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1349,6 +1471,13 @@ transform start that fall in one cycle, while section 13.6 gives it. The
 interface now states it as well. Section 3.8 now gives the 392-sample figure
 for a window k+2 that is symbol 0.
 
+Release 1.4 closes the clk_cfg to clk_fab lockup link. Up to release 1.3
+functional mode timed the top's clk_cfg lockup latch into the first clk_fab
+flop of chain 19 for hold across two unrelated clocks, and its repair put
+14 buffers there that shift does not need. The 1.4 constraints relate the
+two clocks without a hold check, the ECO takes the buffers off, and shift
+keeps the link's check (section 13.3).
+
 The findings and weaknesses that stay open are listed in the following
 table.
 
@@ -1384,14 +1513,15 @@ twiddle value in resets         The value returned by the twiddle read that
 scan in the testbench           The testbench checks only that scan_out is
                                 known. The chains are shifted by the
                                 project's scan check on the final netlists.
-clk_cfg to clk_fab lockup link  Functional mode times the top's clk_cfg
-                                lockup latch into the first clk_fab flop of
-                                chain 19 for hold, across two unrelated
-                                clocks, and its repair puts 12 to 18 hold
-                                buffers there that shift does not need
-                                (section 13.3). A hold exception between the
-                                two clocks would change the constraints of
-                                every release, so it waits for a later one.
+SRAM clock buffers              The step to weaker cells is judged once, on
+                                placement estimates at SS, and only delays a
+                                pin. In release 1.4 g_ring[2] ends exactly
+                                10.0 ps ahead of the released range at SS.
+scan enable tree                The partition's scan_en and test_mode nets
+                                are repaired once, after the tree. The
+                                later repairs hold them constant and do not
+                                see them, so only the sign-off command's
+                                slew check guards them after routing.
 ==============================  ==============================================
 
 14.4 Mutants that no input reaches

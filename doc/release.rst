@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : Crosswind-RTSA releases 1.3 to 1.0
+.. release.rst : Crosswind-RTSA releases 1.4 to 1.0
 .. ============================================================================
 
 ================================
@@ -7,10 +7,68 @@ Crosswind-RTSA releases
 ================================
 
 -----------------
-1 Release 1.3
+1 Release 1.4
 -----------------
 
 1.1 Contents
+~~~~~~~~~~~~
+
+Release 1.4 lays the channel partition out again, from its floorplan on,
+from the netlist that releases 1.1 to 1.3 ship (the patched RTL synthesized
+with H = 4), and keeps the routed top of release 1.2, changed by ECO for
+the new partition. The function is that of release 1.1, and no RTL or
+testbench file changes. The partition's outline, ports, pin shapes and pin
+order are those of the routed 1.1 partition, which the sign-off command's
+frozen check confirms, and the top's ports, pins, outline and clock tree
+are those of the routed 1.2 top.
+
+The partition's chains are ordered along its built clock tree by the rule
+that the top has followed since release 1.2 (specification section 11),
+and its lockup latches are joined to the supplies when the chains are
+stitched. Its hold repair keeps 5 ps in hand at every stage, which section
+13.3 derives from the partition's own estimates against the sign-off
+command's wires, where release 1.1 kept 18 ps. Its hold buffers fall from
+1,047 (1.94% of its cell area, 795 on scan links) to 236 (0.50%, 7 on scan
+links). A clock gate now gets a copy for a far group of four registers
+(eight before), SRAM clock buffers step to weaker cells to reach their
+target, and the scan enable tree is repaired with its wires estimated,
+since the layout tools leave constant nets out of their wire estimates
+(run r25). The registers and SRAM clock pins stay within 10 ps of the
+released partition's arrival range at SS and FF, so the top's tree, which
+is balanced to that range, is kept. The equivalence checker proves the
+final netlist against the patched RTL with every tick compared, the first
+after power-up included (run r26).
+
+The top's functional constraints gain a file of their own,
+rtsa_top.func_1_4.sdc, which only the 1.4 flow and sign-off read. It
+bounds the path from clk_cfg to clk_fab to 1,000 ps and drops its hold
+check, as the constraints do for clk_cfg and clk_core. The one path is the
+chain 19 link from the clk_cfg lockup latch, which carries data only in
+shift, where its hold check stays. The top's ECO takes the link's 14 hold
+buffers off, buffers four partition inputs that the new views leave short,
+and repairs the rest to 5 ps (run r27).
+
+The hand-off folder holds both 1.4 levels, with the partition's chain order
+(rtsa_channel.scan_chains.txt) beside the top's. ``make handoff-1.3`` and
+``make signoff-1.3`` build and sign off release 1.3 as before.
+
+1.2 Open items
+~~~~~~~~~~~~~~
+
+The flat clk_smp skew of release 1.3 (4.9 ps) is not held: the 1.4
+partition's clk_smp tree gives 9.1 ps at SS, and three attempts in run r25
+did not bring it back without moving the clk_core arrivals out of the
+released range (signoff/pending). The flat clk_core skew and insertion of
+release 1.2 stay listed, since the top is not laid out again. Flat hold at
+SS and TT is 7.2 and 6.4 ps lower than in release 1.3, because the
+partition's margin falls from 18 to 5 ps as section 13.3 derives. The bench
+time is listed with the figure of this release's clean run.
+
+-----------------
+2 Release 1.3
+-----------------
+
+2.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.3 closes the verification of the released function and restores
@@ -42,7 +100,7 @@ off the supplies until the stage after the clock tree (run r22). The
 released layouts are connected, and CI's placement joins them at the
 stitch.
 
-1.2 Open items
+2.2 Open items
 ~~~~~~~~~~~~~~
 
 The three figures of release 1.2 in signoff/pending (clk_core skew and
@@ -57,10 +115,10 @@ tools/README.rst), and the weaknesses of the testbench are listed in
 specification 14.3.
 
 -----------------
-2 Release 1.2
+3 Release 1.2
 -----------------
 
-2.1 Contents
+3.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.2 lays the top level out again, from its floorplan on, from the
@@ -80,7 +138,7 @@ derive the demand again, and the design review's section 5 lists the
 review of the change. The hand-off gains rtsa_top.scan_chains.txt, the
 order of the top's chains with each element's polarity.
 
-2.2 Figures before and after
+3.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the top's figures of release 1.1 (run r15) and release 1.2
@@ -105,7 +163,7 @@ IR drop                             1.03%               1.03%
 sign-off                            SIGNOFF PASS        SIGNOFF PASS
 ==================================  ==================  ==================
 
-2.3 Open items
+3.3 Open items
 ~~~~~~~~~~~~~~
 
 The skew and insertion of the rebuilt tree and the hold at the partitions'
@@ -118,10 +176,10 @@ the gate's 4-cycle reply without timing valid (E-4), and the equivalence
 checker ends INCONCLUSIVE on the ECO'd partition's final netlist.
 
 -----------------
-3 Release 1.1
+4 Release 1.1
 -----------------
 
-3.1 Contents
+4.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.1 closes two functional faults of release 1.0 that its own
@@ -145,7 +203,7 @@ hold, routes only the changed nets, extracts, repairs once more where the
 extracted wires need it, and writes the database, DEF, netlist, SPEF and
 GDS. The top's ECO times against the ECO'd partition's views.
 
-3.2 Ports and registers
+4.2 Ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No port, pin, pin shape or outline changes at either level, which the
@@ -168,7 +226,7 @@ top registers           four new flops, u_gate.g_channel[c].period_kept, each
                         a scan flop in the top's chain 18 or 19
 ======================  =======================================================
 
-3.3 Items of release 1.0 that it closes
+4.3 Items of release 1.0 that it closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Repeated SSB messages for one channel no longer delay the gate's reply
@@ -182,10 +240,10 @@ every project check passed on those layouts. The README lists what stays
 open.
 
 -----------------
-4 Release 1.0
+5 Release 1.0
 -----------------
 
-4.1 Contents
+5.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.0 is Crosswind-RTSA at full size in ASAP7 at 1.0 GHz: rtsa_top with
@@ -216,7 +274,7 @@ The hand-off folder holds, for each level, the GDS, the LEF, Liberty and SPEF
 at SS, TT and FF, the final netlist, an SDC of each mode and corner that
 reads without the sign-off command's helper, and the hold-buffer report.
 
-4.2 How to rebuild
+5.2 How to rebuild
 ~~~~~~~~~~~~~~~~~~
 
 Each command below runs from a clean checkout of commit dceb363 with build/
@@ -234,7 +292,7 @@ command                result                                                   
                        equivalence, early sign-off, failing cases)
 =====================  ============================================================  ===========
 
-4.3 Open items
+5.3 Open items
 ~~~~~~~~~~~~~~
 
 signoff/pending has no row. The items below stay open in this release.

@@ -13,6 +13,20 @@ rtsa_channel,setup_slack_ns,0.041413
 rtsa_channel,synth_cells,25375
 rtsa_channel,timed_endpoints,21042
 rtsa_channel,wire_length_um,216146
+rtsa_channel-1.4,bench_transform_cycles,5623
+rtsa_channel-1.4,cell_area_um2,4201.74
+rtsa_channel-1.4,core_area_um2,12562.3
+rtsa_channel-1.4,die_area_um2,12672.5
+rtsa_channel-1.4,excepted_endpoints,135
+rtsa_channel-1.4,exceptions,11
+rtsa_channel-1.4,hold_slack_ns,0.009829
+rtsa_channel-1.4,max_delays_ns,1
+rtsa_channel-1.4,period_ns,1
+rtsa_channel-1.4,power_mw,35.6267
+rtsa_channel-1.4,setup_slack_ns,0.048029
+rtsa_channel-1.4,synth_cells,25481
+rtsa_channel-1.4,timed_endpoints,21042
+rtsa_channel-1.4,wire_length_um,223133
 rtsa_channel-eco,bench_transform_cycles,5623
 rtsa_channel-eco,cell_area_um2,4283.24
 rtsa_channel-eco,core_area_um2,12562.3

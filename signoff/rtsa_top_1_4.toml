@@ -39,16 +39,18 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the die's ports, pin shapes, pin order and outline are fixed by chip integration, and the top's tree is balanced to the partitions' clock windows"
 
 # The edits take off the 14 buffers of the chain 19 link and put a few
-# buffers before partition inputs. The repair rounds then meet the new
-# views at the boundary, and the router may reroute a neighbour for each
-# net that it routes.
+# buffers before partition inputs, and the repair rounds meet the new views
+# at the boundary. The ECO removes the fill and places it again around the
+# cells that it adds or moves, so fill cells count among those added and
+# removed (about 80 each in run r27), and the router may reroute a
+# neighbour for each net that it routes.
 [[goal]]
 figure = "cells_added"
 max    = 200
 
 [[goal]]
 figure = "cells_removed"
-max    = 60
+max    = 200
 
 [[goal]]
 figure = "nets_rerouted"
