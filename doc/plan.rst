@@ -1114,9 +1114,9 @@ the functional constraints relate clk_cfg and clk_fab as they relate
 clk_cfg and clk_core, with a bound of 1,000 ps where a path crosses and no
 hold check. No functional path crosses between the two clocks and none
 runs from clk_fab to clk_cfg, so the bound and the exception name the
-direction from clk_cfg alone, and the link's hold check stays in shift, where scan_clk drives both ends. The
-1.4 top's ECO takes the 14 buffers off, and the link's hold in shift is
-+4,897.6 ps at FF (run r27). The change stands in a file of its own that
+direction from clk_cfg alone. The link's hold check stays in shift, where
+scan_clk drives both ends. The 1.4 top's ECO takes the 14 buffers off, and
+the link's hold in shift is +4,897.6 ps at FF (run r27). The change stands in a file of its own that
 only the 1.4 flow and sign-off read, so that releases 1.0 to 1.3 keep
 their constraints.
 

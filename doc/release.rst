@@ -50,7 +50,7 @@ and repairs the rest to 5 ps (run r27).
 
 The hand-off folder holds both 1.4 levels, with the partition's chain order
 (rtsa_channel.scan_chains.txt) beside the top's. ``make handoff-1.3`` and
-``make signoff-1.3`` build and sign off release 1.3 as before.
+``make signoff-1.3`` are the targets that build and sign off release 1.3.
 
 1.2 Open items
 ~~~~~~~~~~~~~~

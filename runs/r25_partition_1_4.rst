@@ -50,6 +50,30 @@ P9     P5 with 5 ps on the global routes               257    208.9 to 228.9   1
 P10    P8 with 5 / 5 / 5 ps                            236    209.2 to 228.7   160.5 to 174.3   SIGNOFF PASS, released as 1.4
 =====  ==============================================  =====  ===============  ===============  ==================================
 
+The hold buffers of each attempt by stage and by class, by the project's
+hold-buffer check, and the router's worst setup and hold over SS and FF
+after its last repair are given below. Power and the sign-off command's slacks at
+each corner and mode were taken for P1 and P10 only, the slack and slew
+checks alone for P5 to P8. P11 and P12 are the attempts on the clk_smp
+skew described further down.
+
+=====  =====  =====  ======  =====  =====  =====  =====  ========  ========
+id     tree   GRT    routed  scan   port   other  total  setup ps  hold ps
+=====  =====  =====  ======  =====  =====  =====  =====  ========  ========
+P1     171    147    0       10     253    55     318    +27.5     +11.2
+P2     162    80     0       7      224    11     242    +23.5     +11.0
+P3     150    77     0       9      216    2      227    +31.8     +10.6
+P4     162    80     0       7      224    11     242    +23.5     +11.0
+P5     150    97     3       9      233    8      250    +43.1     +11.3
+P6     150    97     3       9      233    8      250    +43.1     +11.3
+P7     150    103    0       7      233    12     253    +38.8     +10.6
+P8     150    91     0       8      225    8      241    +37.9     +10.7
+P9     150    107    0       7      244    6      257    +43.4     +11.2
+P10    139    97     0       7      228    1      236    +32.8     +10.3
+P11    142    97     0       8      227    4      239    +27.1     +11.1
+P12    161    105    0       13     252    1      266    +36.9     +9.7
+=====  =====  =====  ======  =====  =====  =====  =====  ========  ========
+
 P1 showed that the new placement left only six of the rbpower gate's output
 registers at the east edge, 61 um from their gate. The gate copy of release
 1.0 needed eight, so they hung on the gate's branch and arrived at 263 ps.
@@ -70,6 +94,33 @@ command's parasitics loaded and the case analysis lifted, the layout tool
 read the same 335.3 ps. Lifting the case analysis alone (P7) changed
 nothing, since the nets still had no wires. P8 estimates them first and
 repairs them after the tree, and both checks passed.
+
+clk_smp skew
+~~~~~~~~~~~~
+
+The flat clk_smp skew at SS is 9.1 ps on P10, against 4.9 ps in release
+1.3 (limit 80 ps). The partition's clk_smp tree gives the same 9.2 ps
+alone: its eight gated FIFO branches of 32 registers each arrive at 131 to
+138 ps and its four free leaves at 129 to 130 ps, and each gated branch
+spreads over 2 to 4 ps once routed, where release 1.1 had 142 to 147 ps in
+all. Two further attempts were made.
+
+=====  ===============================================  ===============  ===========================
+id     change                                           clk_smp skew SS  clk_core registers, SS
+=====  ===============================================  ===============  ===========================
+P10    the tree as built (released)                     9.1 ps           209.2 to 228.7 ps
+P11    every clk_smp leaf more than 2 ps ahead of the   8.6 ps           209.5 to 229.1 ps
+       latest stepped to weaker buffers on the
+       placement's estimates
+P12    P11 with a skew limit of 5 ps on the tree        5.5 ps           233.1 to 254.1 ps, outside
+       builder                                                           the released range
+=====  ===============================================  ===============  ===========================
+
+P11's leaves met within 3 ps on the estimates, but the routed spread
+inside each gated branch stayed. P12 came near the figure, but it moved the
+clk_core registers 24 ps later and out of the range that the top is
+balanced to, and raised the clk_smp insertion alone from 138 to 161 ps. The
+release keeps P10, and the figure stays in signoff/pending.
 
 Repair margins
 ~~~~~~~~~~~~~~

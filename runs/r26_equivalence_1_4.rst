@@ -54,9 +54,10 @@ copy all of windows_high and the original all of windows_low, and the
 rbpower copy rb_exponent[5:0] and one lockup latch. No counter is split
 across a gate and its copy.
 
-Not checked
-~~~~~~~~~~~
+From a clean checkout
+~~~~~~~~~~~~~~~~~~~~~
 
-The rule was run on the final netlist of the released layout in the build
-that this record's figures come from, not from a clean checkout through
-the layout. The ECO'd 1.1 partition keeps the proof of run r23.
+make checks-1.4 runs the proof and its failing case on the layout that it
+builds. In the clean run r28 the proof passed (exit 0) and the mutated
+netlist was rejected (exit 1). The ECO'd 1.1 partition keeps the proof of
+run r23.

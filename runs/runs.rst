@@ -39,6 +39,9 @@ r19    both (1.0)       sign-off        +41.4 /   0         +14.7 /    -        
 r22    rtsa_channel     placement       +54.7     0         +3.5       -          -      4,146.2
 r24    both             sign-off        +40.9 /   0         +14.9 /    -          0      4,283.2 / 4,269.6
                                         +50.6               +5.7
+r25    rtsa_channel     sign-off        +48.0     0         +9.8       -          0      4,201.7
+r28    both             sign-off        +48.0 /   0         +9.8 /     -          0      4,201.7 / 4,269.6
+                                        +50.6               +13.1
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -58,10 +61,14 @@ r16 records the diagnosis of the top's hold buffers on the layouts of r07,
 r11 and r15, and r17 the release 1.2 top, whose figures are those of the
 sign-off command on the layout of commit 446f2bd (with the 1.1 partition).
 r18 is the clean, uninterrupted make signoff of release 1.2 at commit
-0ecbe1f, whose layouts equal those of r15 (partition) and r17 (top).
-r19 signs off release 1.0 again in r18's build, with the DEFs of r11.
-r20, r21 and r23 are records of verification (the drift run, the mutant
-survivors, the equivalence checker on the ECO'd partition) and have no
-row. r22 gives the flow's figures of the patched partition as CI places it,
-and r24 is the clean, uninterrupted make signoff of release 1.3 at commit
-3a1c11b, whose layouts equal those of r18.
+0ecbe1f, whose layouts equal those of r15 (partition) and r17 (top). r19
+signs off release 1.0 again in r18's build, with the DEFs of r11. r20, r21
+and r23 are records of verification (the drift run, the mutant survivors,
+the equivalence checker on the ECO'd partition) and have no row. r22 gives
+the flow's figures of the patched partition as CI places it, and r24 is the
+clean, uninterrupted make signoff of release 1.3 at commit 3a1c11b, whose
+layouts equal those of r18. r25 lays the partition out again for release
+1.4 (its row gives the sign-off of the released attempt, P10), r26 is a
+record of the equivalence checker on it, r27 records the constraint fix and
+the top's ECO, and r28 is the clean, uninterrupted make signoff of release
+1.4 at commit a9042c2.

@@ -69,6 +69,20 @@ rtsa_top-1.2,setup_slack_ns,0.050639
 rtsa_top-1.2,synth_cells,23654
 rtsa_top-1.2,timed_endpoints,27419
 rtsa_top-1.2,wire_length_um,451405
+rtsa_top-1.4,bench_transform_cycles,5623
+rtsa_top-1.4,cell_area_um2,4269.61
+rtsa_top-1.4,core_area_um2,105352
+rtsa_top-1.4,die_area_um2,105352
+rtsa_top-1.4,excepted_endpoints,417
+rtsa_top-1.4,exceptions,17
+rtsa_top-1.4,hold_slack_ns,0.013111
+rtsa_top-1.4,max_delays_ns,1
+rtsa_top-1.4,period_ns,1
+rtsa_top-1.4,power_mw,217.11
+rtsa_top-1.4,setup_slack_ns,0.050639
+rtsa_top-1.4,synth_cells,23654
+rtsa_top-1.4,timed_endpoints,27419
+rtsa_top-1.4,wire_length_um,451394
 rtsa_top-eco,bench_transform_cycles,5623
 rtsa_top-eco,cell_area_um2,4475.9
 rtsa_top-eco,core_area_um2,105352
