@@ -14,6 +14,7 @@ include tools/release_1_2.mk
 include tools/channel_1_4.mk
 include tools/top_1_4.mk
 include tools/equiv_1_4.mk
+include tools/equiv_shift.mk
 include tools/long_runs.mk
 include mk/proofs.mk
 include mk/release_1_3.mk
@@ -21,6 +22,7 @@ include mk/ci.mk
 include tools/ci_partition.mk
 include mk/checks.mk
 include mk/release_1_4.mk
+include mk/shift_proof.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -118,6 +120,7 @@ signoff-1.0: handoff-1.0
 # eco-top-1.4     the 1.2 top changed by ECO for the 1.4 partition (also views-top-1.4)
 # checks-1.4      the project's own checks on the 1.4 layouts, the drift run and the gate proof
 # link-report-1.4 the chain 19 link's buffers and checks, before and after
+# prove-shift-exceptions  shift-mode hold exceptions proved on both final netlists (-channel, -top; -bad)
 # pictures-1.4    the routed 1.4 partition and its hold buffers against 1.1
 # gds-top-1.2     the 1.2 top to GDS (also place-, cts-, route-top-1.2)
 # checks-1.3      checks-1.2, the drift run and the gate proof

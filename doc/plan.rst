@@ -1195,6 +1195,56 @@ The exceptions end only on D pins, so every chain link (the SI pins and the
 lockup latches) keeps its hold check, and the sign-off's shift-mode timing
 judges them at every corner.
 
+Proof of the exceptions
+.......................
+
+The reasons in the table are proved on the final netlist of each level,
+with scan_en and test_mode held at 1. Two copies of the netlist are
+compared, and in one of them every D pin that an exception names is cut
+from its net and driven by an input of its own. The pins are found from the
+patterns of the shift SDC, and a pattern that matches no cell stops the
+proof. Every flop, lockup latch, clock gate latch and SRAM stands in both
+copies as an input that holds its state, and the library's functions give
+what is compared for each, as listed below. The chains are traced from the
+scan_out ports back over SI pins, lockup latches, buffers and inverters. At
+the top the partitions are boxes whose input pins are compared, since each
+partition has its own proof.
+
+=======================  ===================================================
+element                  compared terms
+=======================  ===================================================
+flop                     next state, clock, clear and preset
+latch, clock gate latch  data and enable
+SRAM, partition          every input pin
+scan_out port            its value
+=======================  ===================================================
+
+A register off the chains whose next state can take up a cut pin's value
+is given a state of its own in each copy, and its own terms are not
+compared. So is any register that such a state reaches through logic, with
+the held nets at their values. Every other element shares its state between
+the copies. When the copies agree, every shared element has the same next
+state in both, whatever the cut pins and the separate states hold. By
+induction from a common start, the chains and the scan_out ports then agree
+in every shift cycle, whatever the excepted D pins capture. The separate
+registers may hold anything, but no shared element depends on them, so
+their later states cannot reach a chain flop while shift holds. On the
+release 1.4 netlists they are the synchronizer first stages below (run r29).
+
+=========  ==========================================================
+level      registers with a state of their own
+=========  ==========================================================
+partition  u_smp_if.g_write_gray_sync[0..3].u_sync.stage1 and
+           u_smp_if.u_write_active_sync.stage1
+top        u_cfg_if.u_sync_req.stage1
+=========  ==========================================================
+
+The proof holds only while scan_en and test_mode are 1. A capture cycle,
+in which scan_en is 0 and the flops take their D pins, is outside it, and
+so is the timing of the chain links, which the shift-mode sign-off judges,
+and any pulse on a clock. The die resets' exception starts at ports and
+names no capture pin, so it is not part of the proof.
+
 13.5 Symbol gate latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

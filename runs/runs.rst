@@ -71,4 +71,5 @@ layouts equal those of r18. r25 lays the partition out again for release
 1.4 (its row gives the sign-off of the released attempt, P10), r26 is a
 record of the equivalence checker on it, r27 records the constraint fix and
 the top's ECO, and r28 is the clean, uninterrupted make signoff of release
-1.4 at commit a9042c2.
+1.4 at commit a9042c2. r29 is a record of verification (the proof of the
+shift-mode hold exceptions on r28's netlists) and has no row.
