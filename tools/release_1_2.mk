@@ -24,7 +24,7 @@ R12_MAKE = $(MAKE) --no-print-directory \
   TOP_HOOKS="$(TOP_HOOKS) flow/rtsa_top/config.mk flow/scripts/top_pins_released.tcl $(R12_RELEASED_DEF)" \
   TOP_CTS_SCRIPTS="$(R12_CTS_SCRIPTS)"
 
-R12_CTS_SCRIPTS = flow/rtsa_top/config.mk $(addprefix flow/scripts/,top_cts.tcl top_post_cts_1_2.tcl scan_order.tcl \
+R12_CTS_SCRIPTS = flow/rtsa_top/config.mk $(addprefix flow/scripts/,top_cts.tcl clock_cells.tcl top_post_cts_1_2.tcl scan_order.tcl \
   top_scan_order.tcl top_post_cts.tcl top_clock_report.tcl)
 
 # The 1.1 partition views, copied in one go as for the other tops

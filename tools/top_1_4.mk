@@ -58,7 +58,7 @@ R14_TOP_FINISH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco-top-1.4
 eco-top-1.4: gds-top-1.2 views-top-1.2 r14-partition-views $(R14_TOP_SDC)
 	$(call if_changed,$(R14_TOP)/stamps/eco.sha,\
-	  $(R12_RESULTS)/6_final.odb $(R14_TOP_SDC) $(ECO_R14TOP_PATCH) $(ECO_FLOWS) \
+	  $(R12_RESULTS)/6_final.odb $(R14_TOP_SDC) $(ECO_R14TOP_PATCH) flow/scripts/top_boundary_hold.tcl $(ECO_FLOWS) \
 	  $(ECO_R14TOP_SPEF_SS) $(ECO_R14TOP_SPEF_FF) $(R14_TOP_VIEWS)/rtsa_channel_SS.lib $(R14_TOP_VIEWS)/rtsa_channel_FF.lib \
 	  tools/top_1_4.mk,\
 	  rm -rf $(R14_TOP_WORK) && \

@@ -94,7 +94,8 @@ place-top: $(TOP_SYNTH_TARGET) $(TOP_VIEW_TARGET)
 TOP_STAGES = $(TOP_FLOW) \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
-TOP_CTS_SCRIPTS = $(addprefix flow/scripts/,top_cts.tcl top_post_cts.tcl top_clock_report.tcl)
+TOP_CTS_SCRIPTS = $(addprefix flow/scripts/,top_cts.tcl clock_cells.tcl top_post_cts.tcl top_clock_report.tcl)
+TOP_ROUTE_SCRIPTS ?= flow/scripts/top_fastroute.tcl flow/scripts/top_post_route.tcl
 
 .PHONY: cts-top route-top gds-top
 cts-top: place-top
@@ -106,8 +107,7 @@ cts-top: place-top
 
 route-top: cts-top
 	$(call if_changed,$(TOP_BUILD)/stamps/route-top.sha,\
-	  $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_SDC) flow/scripts/top_fastroute.tcl \
-	  flow/scripts/top_post_route.tcl,\
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_ROUTE_SCRIPTS),\
 	  rm -f $(TOP_RESULTS)/[56]_* $(TOP_BUILD)/stamps/gds-top.sha && \
 	  { $(TOP_STAGES) route > $(TOP_BUILD)/route.log 2>&1 || { tail -20 $(TOP_BUILD)/route.log; false; }; } && \
 	  echo "rtsa_top routed: $(TOP_RESULTS)/5_route.odb")
