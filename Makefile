@@ -13,6 +13,7 @@ include tools/eco.mk
 include tools/release_1_2.mk
 include tools/channel_1_4.mk
 include tools/top_1_4.mk
+include tools/top_1_5.mk
 include tools/equiv_1_4.mk
 include tools/equiv_shift.mk
 include tools/long_runs.mk
@@ -22,20 +23,21 @@ include mk/ci.mk
 include tools/ci_partition.mk
 include mk/checks.mk
 include mk/release_1_4.mk
+include mk/release_1_5.mk
 include mk/shift_proof.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The default goal builds release 1.4: the partition laid out again from the
-# netlist of release 1.1, the 1.2 top changed by ECO for it, and what chip
-# integration takes for each level: GDS, LEF, Liberty and SPEF at every
-# corner, the final netlist, the SDC of both modes at every corner, the hold
-# buffer report and the order of every chain. The 1.2 top is built on the
-# way, from releases 1.0 and 1.1. handoff-1.3 (the 1.1 partition with the
-# 1.2 top), handoff-1.1 and handoff-1.0 gather the same for the earlier
-# releases. A hold buffer budget that is exceeded shows in the report and
-# fails only the checks.
+# The default goal builds release 1.5: the 1.4 partition, the top laid out
+# again against it, and what chip integration takes for each level: GDS,
+# LEF, Liberty and SPEF at every corner, the final netlist, the SDC of both
+# modes at every corner, the hold buffer report and the order of every
+# chain. The 1.2 top is built on the way, from releases 1.0 and 1.1, for
+# the pins that the 1.5 top keeps. handoff-1.4 (the 1.4 partition with the
+# 1.2 top changed by ECO), handoff-1.3, handoff-1.1 and handoff-1.0 gather
+# the same for the earlier releases. A hold buffer budget that is exceeded
+# shows in the report and fails only the checks.
 HANDOFF     := build/handoff
 HANDOFF_1_1 := build/handoff-1.1
 HANDOFF_1_0 := build/handoff-1.0
@@ -62,7 +64,7 @@ cp $6/rtsa_top.lef $6/rtsa_top_*.lib $6/rtsa_top_*.spef $7/*.sdc $1/rtsa_top/
 endef
 
 .PHONY: handoff handoff-1.1 handoff-1.0
-handoff: handoff-1.4
+handoff: handoff-1.5
 
 handoff-1.1: eco-views-channel eco-handoff-sdc-channel eco-views-top eco-handoff-sdc-top
 	$(call gather,$(HANDOFF_1_1),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
@@ -75,12 +77,13 @@ handoff-1.0: gds-channel views-channel handoff-sdc-channel gds-top views-top han
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.4 from a clean checkout: releases 1.0 and 1.1 to GDS, the 1.2
-# top, the 1.4 partition and the 1.4 top, the sign-off command on the 1.4
-# partition (first, since the top's levels check reads its verdict) and on
-# the 1.4 top, then the project's own checks on the 1.4 layouts, the drift
-# run and the gate proof. One whole sign-off runs at a time. SIGNOFF_FLAGS
-# passes options such as --record, after a change that moves the figures.
+# Release 1.5 from a clean checkout: releases 1.0 and 1.1 to GDS, the 1.2
+# top, the 1.4 partition, the 1.5 top and its ECO stage, the sign-off
+# command on the 1.4 partition (first, since the top's levels check reads
+# its verdict) and on the 1.5 top, then the project's own checks on the 1.5
+# layouts, the shift-mode proofs, the drift run and the gate proof. One
+# whole sign-off runs at a time. SIGNOFF_FLAGS passes options such as
+# --record, after a change that moves the figures. signoff-1.4,
 # signoff-1.3, signoff-1.1 and signoff-1.0 run the same on the earlier
 # releases.
 SIGNOFF_FLAGS ?=
@@ -96,8 +99,11 @@ checks=$$?; \
 test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
 endef
 
-.PHONY: signoff signoff-1.3 signoff-1.1 signoff-1.0
-signoff: handoff-1.4
+.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.1 signoff-1.0
+signoff: handoff-1.5
+	$(call sign_off,rtsa_channel_1_4,rtsa_top_1_5,checks-1.5)
+
+signoff-1.4: handoff-1.4
 	$(call sign_off,rtsa_channel_1_4,rtsa_top_1_4,checks-1.4)
 
 signoff-1.3: handoff-1.3
@@ -112,10 +118,15 @@ signoff-1.0: handoff-1.0
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# handoff         release 1.4: the 1.4 partition, the 1.4 top, the hand-off views (default)
-# handoff-1.3     release 1.3 hand-off views in build/handoff-1.3 (handoff-1.1, handoff-1.0 likewise)
-# signoff         handoff, the sign-off command on both levels of 1.4, the checks on them
-# signoff-1.3     the same for release 1.3 (signoff-1.1, signoff-1.0 likewise)
+# handoff         release 1.5: the 1.4 partition, the 1.5 top, the hand-off views (default)
+# handoff-1.4     release 1.4 hand-off views in build/handoff-1.4 (handoff-1.3, -1.1, -1.0 likewise)
+# signoff         handoff, the sign-off command on both levels of 1.5, the checks on them
+# signoff-1.4     the same for release 1.4 (signoff-1.3, signoff-1.1, signoff-1.0 likewise)
+# gds-top-1.5     the 1.5 top to GDS before its ECO stage (also place-, cts-, route-top-1.5)
+# eco-top-1.5     the 1.5 top's ECO stage: hold into the partitions, its final layout (views-top-1.5)
+# checks-1.5      the project's own checks on the 1.5 layouts, the proofs, the drift run
+# clock-sinks-top-1.5  the top's clk_core sinks by group after the tree, global and detailed routing
+# pictures-1.5    the routed 1.5 top, its clk_core tree by arrival, its hold buffers against 1.4
 # gds-channel-1.4 the 1.4 partition to GDS (also place-, cts-, route-, views-channel-1.4)
 # eco-top-1.4     the 1.2 top changed by ECO for the 1.4 partition (also views-top-1.4)
 # checks-1.4      the project's own checks on the 1.4 layouts, the drift run and the gate proof
@@ -146,4 +157,4 @@ signoff-1.0: handoff-1.0
 
 .PHONY: help
 help:
-	@sed -n '/^# handoff  /,/^# picture/p' Makefile | cut -c3-
+	@sed -n '/^# handoff  /,/^# picture-channel/p' Makefile | cut -c3-

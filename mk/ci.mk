@@ -25,15 +25,16 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # The function checks of each level and the layout steps run side by side,
 # each in order, and the first failure stops its side. The layout flow is
 # not safe for parallel make, so the sides are separate make runs, and the
-# function logs are printed at the end. They check what release 1.4 ships:
+# function logs are printed at the end. They check what release 1.5 ships:
 # the bench, coverage and mutants of the patched RTL at both levels (the
 # function of release 1.1), the patched partition netlist placed with the
 # 1.4 partition's settings and held to the placed-design, floorplan and scan
 # rules, its proof against the patched RTL, the early sign-off of the placed
-# partition and of the 1.4 top on its synthesized netlist, the drift run
+# partition and of the 1.5 top on its synthesized netlist, the drift run
 # and the gate proof, and the failing cases of the project's checks. The
+# shift-mode proofs read final netlists, so they run in make signoff. The
 # layouts of every release are built and signed off by make signoff,
-# signoff-1.3, signoff-1.1 and signoff-1.0.
+# signoff-1.4, signoff-1.3, signoff-1.1 and signoff-1.0.
 .PHONY: ci ci-function-channel ci-function-top ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
@@ -51,8 +52,8 @@ ci-function-channel:
 	  --out $(CI_OUT)/rtsa_channel_1_4
 
 ci-function-top:
-	signoff run signoff/rtsa_top_1_4.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
-	  --out $(CI_OUT)/rtsa_top_1_4
+	signoff run signoff/rtsa_top_1_5.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_5
 
 CI_LAYOUT_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_CORES) CHECK_THREADS=$(CI_LAYOUT_CORES)
 
@@ -67,8 +68,8 @@ ci-layout:
 	signoff run signoff/rtsa_channel_1_4.toml --early $(CI_PLACED_DEF) -j $(CI_LAYOUT_CORES) \
 	  --out $(CI_OUT)/rtsa_channel_1_4.early
 	$(CI_LAYOUT_MAKE) eco-synth-top
-	signoff run signoff/rtsa_top_1_4.toml --early $(ECO_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
-	  --out $(CI_OUT)/rtsa_top_1_4.early
+	signoff run signoff/rtsa_top_1_5.toml --early $(ECO_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_5.early
 	$(CI_LAYOUT_MAKE) check-drift-loss
 	$(CI_LAYOUT_MAKE) prove-gate
 	$(CI_LAYOUT_MAKE) checks-bad

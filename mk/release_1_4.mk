@@ -5,6 +5,7 @@
 # Release 1.4 ships the partition laid out again and the 1.2 top changed by
 # ECO for it (build/channel_1_4, build/top_1_4).
 
+HANDOFF_1_4 := build/handoff-1.4
 HANDOFF_1_3 := build/handoff-1.3
 
 # ------------------------------------------------------------------------------
@@ -46,14 +47,15 @@ check-floorplan-channel-1.4:
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
-# build/handoff gets release 1.4, with the chain order of both levels;
-# handoff-1.3 keeps release 1.3 (the 1.1 partition and the 1.2 top).
+# handoff-1.4 keeps release 1.4 in build/handoff-1.4, with the chain order of
+# both levels; handoff-1.3 keeps release 1.3 (the 1.1 partition and the 1.2
+# top).
 .PHONY: handoff-1.4 handoff-1.3
 handoff-1.4: views-channel-1.4 handoff-sdc-channel-1.4 views-top-1.4 handoff-sdc-top-1.4
-	$(call gather,$(HANDOFF),$(R14_CH_VIEWS),$(R14_CH_SDC_OUT),$(R14_CH_RESULTS)/6_final.v,\
+	$(call gather,$(HANDOFF_1_4),$(R14_CH_VIEWS),$(R14_CH_SDC_OUT),$(R14_CH_RESULTS)/6_final.v,\
 	  $(R14_TOP_RESULTS),$(R14_TOP_OWN_VIEWS),$(R14_TOP_SDC_OUT),$(R14_TOP_SDC))
-	cp $(R14_CH_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_channel/rtsa_channel.scan_chains.txt
-	cp $(R12_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_top/rtsa_top.scan_chains.txt
+	cp $(R14_CH_REPORTS)/4_scan_chains.rpt $(HANDOFF_1_4)/rtsa_channel/rtsa_channel.scan_chains.txt
+	cp $(R12_REPORTS)/4_scan_chains.rpt $(HANDOFF_1_4)/rtsa_top/rtsa_top.scan_chains.txt
 
 handoff-1.3: eco-views-channel eco-handoff-sdc-channel views-top-1.2 handoff-sdc-top-1.2
 	$(call gather,$(HANDOFF_1_3),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\

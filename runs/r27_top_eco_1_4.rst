@@ -61,7 +61,6 @@ u_chan2/gate_valid    +18.0 ps        +6.1 ps         11.9 ps
 u_chan2/rst_core_n    +18.4 ps        +6.8 ps         11.6 ps
 u_chan3/rst_core_n    +20.1 ps        +8.9 ps         11.2 ps
 u_chan3/start_count   +25.0 ps        +13.6 ps        11.4 ps
-[20]
 ====================  ==============  ==============  ==========
 
 The edits (flow/scripts/top_eco_1_4.tcl) join the scan pin to the latch

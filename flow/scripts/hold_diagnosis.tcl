@@ -95,6 +95,16 @@ set ends [dict keys $ends]
 # ------------------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
+# A layout whose flow estimated wires from the extraction rules names that
+# step's file in DIAG_ESTIMATES_TCL.
+proc estimate_wires {} {
+  if {[info exists ::env(DIAG_ESTIMATES_TCL)]} {
+    source $::env(DIAG_ESTIMATES_TCL)
+  } else {
+    set_wire_rc -clock -layer M5
+  }
+}
+
 set ::clock_tree_built 1
 if {$::env(DIAG_PARASITICS) eq "unbuffered"} {
   set names [lmap inst [$block getInsts] {
@@ -110,12 +120,13 @@ if {$::env(DIAG_PARASITICS) eq "unbuffered"} {
   estimate_parasitics -placement
 } elseif {$::env(DIAG_PARASITICS) eq "placement"} {
   read_sdc $::env(DIAG_SDC)
-  set_wire_rc -clock -layer M5
+  estimate_wires
   estimate_parasitics -placement
 } elseif {$::env(DIAG_PARASITICS) eq "global_route"} {
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 30
   read_sdc $::env(DIAG_SDC)
+  estimate_wires
   estimate_parasitics -global_routing
 } elseif {$::env(DIAG_PARASITICS) eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

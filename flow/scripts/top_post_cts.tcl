@@ -4,7 +4,9 @@
 
 set block [ord::get_db_block]
 
-set_wire_rc -clock -layer M5
+if {![info exists ::estimates_from_rules]} {
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -27,7 +29,12 @@ set target [expr {$register_mean - $sram_lead}]
 
 # Buffer outputs of the register tree, ahead of any clock gate
 set tree_nets {}
-set front [list [$block findNet clk_core_top]]
+set front {}
+foreach net [$block getNets] {
+  if {[$net getName] eq "clk_core_top" || [string match clk_core_head_* [$net getName]]} {
+    lappend front $net
+  }
+}
 while {[llength $front]} {
   set next {}
   foreach net $front {
