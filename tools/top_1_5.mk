@@ -124,13 +124,14 @@ handoff-sdc-top-1.5: views-top-1.5
 # Clock sinks by stage
 # ------------------------------------------------------------------------------
 # The top's clk_core sinks by group, at SS and FF, on the estimate after the
-# tree, on the global routes and on the extracted routes. The partitions'
-# registers lie the released window behind their clock pins (the flat
-# clock tree check of the 1.4 sign-off run).
+# tree, on the global routes and on the final routes. The partitions'
+# registers lie the released window behind their clock pins, as the flat
+# clock tree check reads it behind the trunk of release 1.5, whose branches
+# drive the pins.
 R15_SINKS_RULES ?= 1
-R15_INSIDE_SS := 201.9 221.5
-R15_INSIDE_TT := 157.0 180.5
-R15_INSIDE_FF := 132.6 159.4
+R15_INSIDE_SS := 205.4 224.9
+R15_INSIDE_TT := 160.0 183.4
+R15_INSIDE_FF := 134.7 161.6
 
 #   $(call clock_sinks,DB,WIRES,CORNER,NAME)
 define clock_sinks
