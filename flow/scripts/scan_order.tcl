@@ -44,7 +44,9 @@ proc inversions {iterms} {
   return $count
 }
 
-set_wire_rc -clock -layer M5
+if {![info exists ::estimates_from_rules]} {
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -72,13 +72,10 @@ set trunk_nets [list $trunk_west $trunk_south $tap {*}$branches]
 foreach inst $partitions index {0 1 2 3} {
   move_load [$inst findITerm clk_core] [lindex $branches [expr {$index / 2}]]
 }
-# The trunk is routed at twice the width and spacing. At the default rule
-# it reached the partitions 19 ps later at SS on the tree's estimate, which
-# the insertion aim of the release does not leave (run r30).
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The trunk keeps the default rule. The router writes a rule of twice the
+# width on M6 and M7 at the least width without its spacing, since the
+# cuts under it would have to be as wide (run r30), so such a rule only
+# made the tree's estimate of the trunk wrong.
 set ::trunk_nets  [lmap net $trunk_nets { $net getName }]
 set ::branch_nets [lmap net $branches { $net getName }]
 source $::env(TRUNK_ROUTING_TCL)

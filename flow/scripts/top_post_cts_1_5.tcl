@@ -4,10 +4,6 @@
 
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 source [file join [file dirname [info script]] top_scan_order.tcl]
-
-# The chain order sets clock wire values of its own, so the stage's wire
-# estimates are read again before the repairs.
-source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] top_post_cts.tcl]
 
 # ------------------------------------------------------------------------------
