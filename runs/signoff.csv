@@ -83,6 +83,20 @@ rtsa_top-1.4,setup_slack_ns,0.050639
 rtsa_top-1.4,synth_cells,23654
 rtsa_top-1.4,timed_endpoints,27419
 rtsa_top-1.4,wire_length_um,451394
+rtsa_top-1.5,bench_transform_cycles,5623
+rtsa_top-1.5,cell_area_um2,4282.1
+rtsa_top-1.5,core_area_um2,105352
+rtsa_top-1.5,die_area_um2,105352
+rtsa_top-1.5,excepted_endpoints,417
+rtsa_top-1.5,exceptions,17
+rtsa_top-1.5,hold_slack_ns,0.012543
+rtsa_top-1.5,max_delays_ns,1
+rtsa_top-1.5,period_ns,1
+rtsa_top-1.5,power_mw,217.972
+rtsa_top-1.5,setup_slack_ns,0.05087
+rtsa_top-1.5,synth_cells,23654
+rtsa_top-1.5,timed_endpoints,27419
+rtsa_top-1.5,wire_length_um,447965
 rtsa_top-eco,bench_transform_cycles,5623
 rtsa_top-eco,cell_area_um2,4475.9
 rtsa_top-eco,core_area_um2,105352
