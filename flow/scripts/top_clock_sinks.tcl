@@ -27,11 +27,13 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# Estimates foretell extraction from the platform's rules, as in the flow.
+# Estimates follow the extraction rules, as in the 1.5 flow, with the
+# step's own file of wire estimates.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 if {$::env(SINKS_RULES)} {
-  set_extraction_rules_file $platform/rcx_patterns.rules
+  set ::env(PLATFORM_DIR) $platform
+  source [file join [file dirname [info script]] .. .. tools top_estimates_1_5.tcl]
 }
 switch $wires {
   placement    { estimate_parasitics -placement }
