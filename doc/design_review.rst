@@ -427,3 +427,104 @@ G-8    low       Figures disagreed between the settings,   Each figure is given 
                  column of 12.4 was 0.3 to 0.7 ps off the
                  final.
 =====  ========  ========================================  ========================================  ============================
+
+--------------------------------------------
+7 Review of the release 1.5 top change
+--------------------------------------------
+
+The change of release 1.5 (the top laid out again against the 1.4
+partition, with wire estimates from the extraction rules in every stage, a
+trunk without leaf buffers, twelve sink groups on a delay line balanced
+after the tree, the scan enable and test mode nets repaired with the case
+analysis lifted, and the repair margins derived again, specification
+sections 11, 12.4 and 13.3) was reviewed with only the requirements, the
+specification and the change to hand, on a trial build of the change. The
+four chains of the top were traced from scan_in[19:16] to scan_out[19:16]
+and every link was timed for hold, in functional mode at FF and SS and in
+shift mode at FF. The chains hold 1,350, 1,350, 1,350 and 1,348 flops, chain
+19 holds the only two lockup latches, and only those two links change
+clock tree. The worst link holds by +12.4 ps at FF in both modes and +29.2
+ps at SS, and the latch outputs by more than 4.8 ns in shift. No cell of the
+final top drives nothing, the worst clock pin slew is 89.4 ps at SS, the
+partition clock pins see 19.5 to 24.1 ps at SS, the scan_en and test_mode
+trees reach 237.2 and 200.4 ps with the case analysis lifted, and the
+clk_fab registers arrive at 365.7 to 373.4 ps. The delay line and the heads
+draw 160 uW at TT with the default activity. Flat timing through the
+partition, the sign-off command, TT and shift mode at SS were not run in
+the review.
+
+The findings are listed in the following table, each with what was done.
+
+=====  ========  ========================================  ========================================  ============================
+id     severity  failing case                              fix or reason for none                    covered by
+=====  ========  ========================================  ========================================  ============================
+H-1    high      The trunk's non-default rule of twice     The rule is taken out of the 1.5 tree,    specification 12.4 and 13.3,
+                 the width and spacing is not in the       and sections 12.4 and 13.3 no longer      run r30
+                 layout. The router writes all 67 M6 and   name it. The router has written the
+                 M7 segments of the trunk at the least     trunk at the least width in every
+                 width without the rule's spacing, with a  release (the same warning in the 1.2
+                 warning, but 12.4 and 13.3 relied on      top's log). The gap between the two
+                 wide wires for the trunk's delay and the  extractions at the partition inputs is
+                 gap between the two extractions.          measured again on the layout as routed.
+
+H-2    medium    GROUP_AIM (440 ps) is a fixed number      Not changed. The estimate of the tree's   check-clock-tree,
+                 and ignores the trunk arrival that the    stage misreads the trunk by 20 to 30 ps,  specification 12.4
+                 balance step prints. The partition pins   so the step cannot set its aim from it.
+                 read 215.4 to 222.0 ps at SS between      Section 12.4 gives the aim as a number
+                 runs, and in the trial the top's latest   and the trunk's spread between runs; the
+                 register came 4.0 ps after the            flat clock tree check judges skew and
+                 partitions' latest, where 12.4 said 3 to  insertion on the final layouts.
+                 5 ps before.
+
+H-3    medium    The balance stops after three passes      Section 12.4 gives the groups as the      check-clock-tree,
+                 without a test, and the SRAM clock        final layout has them, and states that    specification 12.4
+                 buffers, hung after it on the gate        the SRAM clock buffers move the gate
+                 groups' trees, move grid1_gates from      groups after the balance. Not changed in
+                 440.2 to 446.2 ps. A second run of the    the flow: the flat check bounds the
+                 step changes 8 of 12 heads and leaves     result, and a balance after the SRAM
+                 one group 4.4 ps off.                     clocks would have to move the repairs.
+
+H-4    medium    The 27 ps aim at the partition inputs     Section 13.3 names 12.4 ps as the         sign-off slack,
+                 rests on a 12.4 ps that 13.3 does not     release's aim for hold into the           specification 13.3
+                 derive, and is not met on the router's    partitions (release 1.1's figure) and
+                 final wires (22.6 ps at                   states that the stage judges a new
+                 u_chan0/scan_in[2]); the stage judges a   buffer before it is routed and reads the
+                 new buffer before routing it. The ECO     constraints before the wires. The
+                 reads the constraints before the wires,   sign-off command's figure is given. A
+                 so its port budgets are set without       repair that times the inputs again after
+                 wires.                                    each routing round is listed as open.
+
+H-5    medium    The repair on the global routes added     Section 13.3 gives the stage counts as    check-hold-buffers-top,
+                 283 of the 377 hold buffers for 3 ends,   the final databases hold them and names   specification 13.3
+                 and 13.3's "298 against 285" did not      the runs that the 298 and 285 come
+                 match its own table.                      from. The padding stays listed as open.
+
+H-6    low       The margin table's "extracted routes"     Section 13.3 gives that row for links     specification 13.3
+                 row holds a port-fed end at -31.1 ps      between registers, and port-fed ends
+                 that other sessions read at +35.1 ps.     apart.
+
+H-7    low       The chains were ordered on the M5 clock   scan_order.tcl leaves the clock wire      specification 11, run r30
+                 wire estimate, not on the rules, which    values alone where the rules are read,
+                 read the top's registers up to 53 ps      so the 1.5 chains are ordered on the
+                 later.                                    rules' estimate.
+
+H-8    low       The west group is found by place, so the  Section 12.4 says that the groups are     specification 12.4
+                 sample reset synchronizer of channel 0,   found by place and by unit, that channel
+                 which stands east of the partitions,      0's synchronizer stands east of the
+                 hangs on the north group, and the gate    partitions and hangs on the north group,
+                 groups take every clock gate of a grid    and that a grid bank's gate group holds
+                 bank.                                     all its clock gates.
+
+H-9    low       The sink tables used the partition        The tables use the window behind the      make clock-sinks-top-1.5
+                 window behind a leaf buffer, 3.4 ps       1.5 trunk (205.4 to 224.9 ps at SS).
+                 earlier than behind the 1.5 trunk.
+
+H-10   low       Grid bank 4's clock pin came 15 ps ahead  Section 12.4 states that the step-down    specification 12.4
+                 of its target; the step-down rule of      is the partition's, and the top keeps
+                 12.4 is the partition's only.             the 15 ps window.
+
+H-11   low       The groups are balanced at SS only. At    Section 13.3 states the FF offset. The    check-clock-tree (FF),
+                 FF the partitions' registers come 18 to   flat skew at FF is within the limit and   sign-off slack
+                 49 ps after the top's, which the          the sign-off command times the boundary
+                 boundary repair pays for.                 at every corner.
+=====  ========  ========================================  ========================================  ============================

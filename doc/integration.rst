@@ -19,21 +19,21 @@ The block is built in ASAP7 at 1.0 GHz. A chip holds one top level
 (rtsa_top), which contains four copies (u_chan0 to u_chan3) of the hardened
 channel partition (rtsa_channel).
 
-The hand-off folder holds release 1.4 (Crosswind-RTSA releases, section
-1): the partition laid out again from the 1.1 netlist, and the top of
-release 1.2 changed by ECO for it. The outlines, pins, pin shapes and ports
-of both levels are those of release 1.0, so a floorplan built on the 1.0
-abstracts takes the 1.4 views unchanged. The partition's GDS, abstract,
-timing views, SPEF and netlist are new, and so are the top's, which hold
-the new partition. The chains of both levels follow their built clock
-trees, and flops have moved between the chains of each run, so test
-programs must take the order from rtsa_channel.scan_chains.txt (chains 0
-to 3 of each copy) and rtsa_top.scan_chains.txt (chains 16 to 19), which
-also give the polarity of the bit at each element (specification section
-11). The top's functional SDC of release 1.4 bounds the path from clk_cfg
-to clk_fab and drops its hold check (specification 13.3). ``make
-handoff-1.3``, ``make handoff-1.1`` and ``make handoff-1.0`` still build
-the earlier folders.
+The hand-off folder holds release 1.5 (Crosswind-RTSA releases, section
+1): the partition of release 1.4, and the top laid out again against it
+with a new clock tree. The outlines, pins, pin shapes and ports of both
+levels are those of release 1.0, so a floorplan built on the 1.0 abstracts
+takes the 1.5 views unchanged. The partition's views are those of release
+1.4. The top's GDS, abstract, timing views, SPEF and netlist are new. The
+chains of both levels follow their built clock trees, and flops have moved
+between the chains of each run, so test programs must take the order from
+rtsa_channel.scan_chains.txt (chains 0 to 3 of each copy, as in release
+1.4) and rtsa_top.scan_chains.txt (chains 16 to 19, new in release 1.5),
+which also give the polarity of the bit at each element (specification
+section 11). The top's functional SDC bounds the path from clk_cfg to
+clk_fab and drops its hold check (specification 13.3), as in release 1.4.
+``make handoff-1.4``, ``make handoff-1.3``, ``make handoff-1.1`` and
+``make handoff-1.0`` still build the earlier folders.
 
 --------------------------
 2 Outline and orientation
@@ -172,9 +172,24 @@ None of the constraints sets a source latency, so the budgets take the edge
 at each clock pin as time zero and assume no latency before it. The block's
 own insertion cancels, because the budgets count from the mean arrival at
 the registers (section 6). The insertion of clk_core from the pin is planned
-at 460 ps with a limit of 600 ps, and the skew across all clk_core registers
-of both levels at 100 ps. The clk_smp trees stay within 350 ps insertion and
-80 ps skew (Crosswind-RTSA specification, section 12.4).
+at about 445 ps with a limit of 600 ps, and the skew across all clk_core
+registers of both levels at 100 ps. The clk_smp trees stay within 350 ps
+insertion and 80 ps skew (Crosswind-RTSA specification, section 12.4).
+
+The top's trunk reaches the partitions' clk_core pins at the times given
+below, from the flat clock tree check on the final layouts with the
+router's extraction. The sign-off command's extraction of the same layout
+reads the pins about 10 ps later at FF. The partitions' registers lie 205.1
+to 224.7 ps behind the pin at SS and 134.5 to 161.4 ps at FF.
+
+==========  ==========  ==========
+pin         SS          FF
+==========  ==========  ==========
+u_chan0     215.6 ps    146.3 ps
+u_chan1     215.7 ps    146.3 ps
+u_chan2     214.7 ps    145.6 ps
+u_chan3     214.7 ps    145.6 ps
+==========  ==========  ==========
 
 clk_smpN has no phase relation to clk_core or to the other sample clocks. Its
 samples cross into clk_core only through the 8-entry Gray-pointer FIFO
@@ -411,8 +426,8 @@ The project's own constraints take their port budgets from the mean clock
 arrival at the registers through a helper of the sign-off command. The
 hand-off SDC writes those latencies and delays as numbers taken from the
 routed level, one file for each mode and corner, since the mean arrivals
-differ between corners (clk_core at the top arrives at 437 ps at SS and
-280 ps at FF). Read into a timer session with the final netlist and SPEF,
+differ between corners (clk_core at the top arrives at 431 ps at SS and
+275 ps at FF in release 1.5). Read into a timer session with the final netlist and SPEF,
 each file gives the worst setup and hold of the project's constraints
 within 1 ps.
 

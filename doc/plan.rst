@@ -786,6 +786,25 @@ scan_lockup_1 runs 164.6 um through an inverter pair to the first clk_smp
 flop in the west. The link is a half-cycle path in shift and holds by more
 than 5 ns, so the rule leaves it.
 
+Release 1.5 lays the top out again with a new tree (section 12.4) and
+orders its chains by the same rule, from scan_in[16], on the wire estimates
+of the extraction rules that the 1.5 flow reads. The table below counts the
+top's links in the stitch order of the 1.5 placement and after the rule
+(run r31).
+
+====================================  ============  ============
+link                                  stitch order  release 1.5
+====================================  ============  ============
+inside one leaf                       2,588         5,072
+between leaves of one branch          889           239
+between two branches                  1,915         81
+====================================  ============  ============
+
+Of the 81 links between branches, 43 launch earlier than they capture at
+the fast corner, by up to 8.5 ps before repair. Their median length is
+4.8 um and the longest is 141.2 um. The chain lengths and the two lockup
+latches of chain 19 are those of release 1.2.
+
 ----------------------------
 12 Floorplan and clocking
 ----------------------------
@@ -902,15 +921,24 @@ on M1 to M7 at the northeast corner.
 ~~~~~~~~~~~~~~~
 
 clk_core enters on the north edge just west of the keep-out. A placed trunk on
-M6 and M7 with a non-default rule runs from the root mux to a tap level with
-the middle of the partition column, about 100 um west and 136 um south, and
-branches with matched lengths of about 100 um to the middle of each
-partition's east edge (y = 37.0, 104.1, 171.2 and 238.3 um). With the root
-mux this is about 360 um and 190 ps. Each partition's tree runs west along its long axis,
-about 250 um of M4 and M5 with one clock gate and two buffer levels, 270 ps.
-The insertion is thus 460 ps against the limit of 600 ps. The top's own sinks
-hang on a tree whose insertion is matched to 460 ps, and the skew across all
-clk_core registers is at most 100 ps.
+M6 and M7 runs from
+the root mux to a tap level with the middle of the partition column, about
+100 um west and 136 um south, and branches with matched lengths of about
+100 um to the middle of each partition's east edge (y = 37.0, 104.1, 171.2
+and 238.3 um). Up to release 1.4 a buffer beside each pin drove the
+partition. From release 1.5 each branch drives its two pins directly,
+which brings them 13 ps earlier at SS (run r30). Up to release 1.4 the
+trunk also named a non-default rule of twice the width and spacing, which
+the router wrote at the least width without the rule's spacing, so the
+trunk has always been routed at the default rule, and from release 1.5 it
+names none (design review section 7). With the root mux the trunk is
+about 360 um and 215 ps at SS. Each partition's tree runs west
+along its long axis, about 250 um of M4 and M5 with one clock gate and two
+buffer levels, and its registers lie 205.1 to 224.7 ps behind the pin
+(201.9 to 221.5 ps behind the sharper edge of a leaf buffer). The
+insertion is thus about 445 ps against the limit of 600 ps. The top's own
+sinks hang on a tree whose latest registers are matched to the partitions'
+latest, and the skew across all clk_core registers is at most 100 ps.
 
 Inside a partition, a clock gate whose registers form two groups more than
 40 um apart gets a copy for the smaller group, placed at that group's
@@ -953,10 +981,93 @@ clock pins are taken off the tree before clock tree synthesis and driven about
 buffer hangs on the nearest tree net whose arrival lies within 15 ps of its
 target. The tree nets lie about 30 ps apart, so in release 1.4 three SRAMs
 came 13 ps ahead of target and 10 ps ahead of the released window. From
-release 1.4 such a buffer steps down to weaker cells (BUFx12f to BUFx8 and
-on) until its pin lies within 5 ps of the target. The
+release 1.4 such a buffer of the partition steps down to weaker cells
+(BUFx12f to BUFx8 and on) until its pin lies within 5 ps of the target. The
+top keeps its BUFx12f buffers and the 15 ps window. In the trial layout of
+the release 1.5 design review the clock pin of grid bank 4 came 15 ps ahead
+of the others at SS, with its setup met by 54.6 ps, and in the release
+layout the eight pins span 371.0 to 383.7 ps at SS. The
 grid's read-modify-write starts and ends at the same SRAM clock pin, so this
 costs it nothing. The clk_smp trees stay within 350 ps insertion and 80 ps skew.
+
+Up to release 1.4 the top's own sinks hung on one tree that the builder
+grew below a head buffer after a line of five delay buffers. Its skew was
+78.3 ps flat at SS from release 1.2 on (run r17), for two causes. Four reset
+synchronizers in the strip west of the partitions came early, because the
+builder priced their 210 um clock wire at 64 ps, where extraction gave 15
+ps. The registers behind the lane gates of two grid banks came last. From
+release 1.5 every stage of the top's flow estimates wires from the
+extraction rules, so the builder and the repairs see the wire delays that
+extraction gives, and the top's sinks hang on twelve groups, each below a
+head buffer that stands beside the root.
+
+The groups are found by place and by unit, as the table gives. In the
+release layout the sample reset synchronizer of channel 0 stands east of
+the partitions and hangs on the north group.
+
+==================  ======  ==============================================
+group               sinks   what it holds
+==================  ======  ==============================================
+west                6       the sinks in the strip west of the partitions,
+                            three of the four sample reset synchronizers
+gridN_gates         19      the clock gates of grid bank N, its lane gates
+                            and its edge gate (four groups)
+gridN               96      the other registers of grid bank N (four groups)
+readout_gates       4       the readout's row gates
+readout             37      the other readout registers
+north               1,186   the other sinks: the control units of the north
+                            band (u_cfg_if, u_gate, u_regs, u_ssb and
+                            u_rst_clk)
+==================  ======  ==============================================
+
+The heads take their clock from a delay line of BUFx12f stages that starts
+at the root mux, with a BUFx4 first so that the mux drives the trunk as
+before. The trees behind the clock gates are built first, then each
+group's tree. Each group is then moved along the line until its latest
+register arrives at 440 ps at SS, and last its head takes the stage within
+one on either side and the size (BUFx24, BUFx16f, BUFx12f or BUFx8) that
+brings it nearest, which leaves every group within 4 ps of the aim on the
+tree's estimate. The stages after the last one taken are removed. The
+SRAM clock buffers are hung on the groups' trees after that, 50 ps ahead of
+the registers, as below, and the load that they add moves a gate group by
+up to 6 ps. The aim is the partitions' latest register less about 3 ps.
+The estimate of the tree's stage prices the trunk by the layers it will be
+routed on and reads it 20 to 30 ps early, so the aim is given as a number
+(GROUP_AIM), set from a trial layout whose partitions' latest register
+came at 443.4 ps (run r30). Between runs the router gave the same trunk
+215 to 222 ps at the partition pins at SS, from the coupling to its
+neighbours, so the top's latest register may come a few picoseconds
+before or after the partitions'. The flat clock tree check judges the
+skew and insertion on the final layouts. The table gives the arrivals of
+release 1.5 at SS from that check, with the router's extraction (run r31).
+
+==================================  ==================  ==================
+clk_core, SS                        release 1.4         release 1.5
+==================================  ==================  ==================
+partition clock pins                236.5 to 237.1 ps   214.7 to 215.7 ps
+partitions' registers               438.5 to 458.7 ps   419.6 to 440.4 ps
+top's registers                     395.6 to 474.0 ps   417.3 to 445.0 ps
+flat skew / insertion               78.3 / 474.0 ps     27.7 / 445.0 ps
+==================================  ==================  ==================
+
+The groups cost clock power. Each has its own tree from its head beside
+the root, so the builder lays a buffered route from the north-east corner
+to each group, and the top's clock tree takes 2.77 mW at the workload
+against 1.92 mW in release 1.4 (run r31). One group on the same line gave
+the power of release 1.4 back, with a flat skew of 44.9 ps (run r30).
+
+Chip integration relies on the arrivals at the partition clock pins, given
+below at SS and FF from the flat check. The sign-off command's extraction
+of the same layout reads the trunk about 10 ps later at FF (section 13.3).
+
+==========  ==========  ==========
+pin         SS          FF
+==========  ==========  ==========
+u_chan0     215.6 ps    146.3 ps
+u_chan1     215.7 ps    146.3 ps
+u_chan2     214.7 ps    145.6 ps
+u_chan3     214.7 ps    145.6 ps
+==========  ==========  ==========
 
 Both modes hold scan_en and test_mode by case analysis, and the layout
 tools neither estimate nor extract the wires of a constant net, so their
@@ -1102,6 +1213,64 @@ partition inputs nearest to their limit in release 1.2 it read hold 10.1
 to 11.9 ps better at FF. The 12.4 ps aim of release 1.4 and 11.9 ps make
 24.3 ps, rounded up to 25 ps. The repair puts one buffer at a time before
 an input that falls short (run r27).
+
+From release 1.5 the top's flow estimates wires from the extraction rules
+at every stage (section 12.4), and its margins were derived again on the
+1.5 layout in the same way: each scan input and each pin that a hold
+buffer drives, timed in functional mode at SS and FF together on the wires
+that each repair saw, against the sign-off command's extracted wires at FF
+(runs r30 and r31). The table gives sign-off's slack less the stage's for
+the links between registers that the stage saw under 40 ps, on the
+release layout. A negative figure means that the stage read the link
+better than sign-off does. Ends fed from ports, 31 to 41 of them, are left
+out, since their budgets follow the order in which a session reads the
+constraints and the wires.
+
+==============================  =======  ========  ========  ========  ========  ============
+stage                           links    median    5th pct   1st pct   lowest    5 ps covers
+==============================  =======  ========  ========  ========  ========  ============
+after the tree                  4,821    -0.3 ps   -1.6 ps   -3.3 ps   -8.2 ps   99.8%
+on the global routes            4,851    -0.3 ps   -2.0 ps   -3.6 ps   -10.2 ps  99.7%
+on the extracted routes         5,365    +2.7 ps   +0.5 ps   -0.1 ps   -12.9 ps  99.9%
+==============================  =======  ========  ========  ========  ========  ============
+
+5 ps would therefore serve after the tree and on the global routes, as in
+the partition. The top keeps 10 ps at those two stages and 5 ps on the
+extracted routes. A trial with 5 ps at all three stages (run r30, E12) had
+298 hold buffers before its ECO stage against 285 with 10 ps (E11): the
+repair on the global routes pads ends that meet its margin narrowly
+whatever the margin.
+
+The partition inputs are another matter. The router's extraction still
+reads the trunk to the partitions' clock pins about 10 ps sooner at FF
+than the sign-off command's (146.2 against 156.6 ps at u_chan0/clk_core),
+whose extraction gives four of the trunk's five nets 3 to 15% more
+capacitance with the same resistance. Over all 492 partition inputs the
+sign-off wires read hold at FF 8.2 ps worse on the median, 11.7 at the 5th
+and 13.0 at the 1st percentile, and 14.5 ps at the most (13.8 ps on the
+trial of run r30). The aim of the release for hold into the partitions is
+release 1.1's +12.4 ps, and 12.4 and 14.5 ps make 26.9 ps, so the ECO stage
+repairs the partition inputs to 27 ps on the router's final wires. It
+judges a buffer that it adds before the buffer is routed, and reads the
+constraints before the wires. On the release layout no input fell short,
+and the worst, u_chan0/scan_in[2], reads +36.8 ps on the router's wires and
++26.4 ps on the sign-off command's. The groups are balanced at SS. At FF
+the top's registers arrive at 258.4 to 292.0 ps and the partitions' at
+280.0 to 307.8 ps, so the boundary's hold at FF includes that offset. The table gives the hold
+buffers that each stage adds.
+
+============================  ==================  ==================
+hold buffers added            release 1.4 top     release 1.5 top
+============================  ==================  ==================
+margin in hand                10 / 10 / 5 ps,     10 / 10 / 5 ps,
+                              25 ps into the      27 ps into the
+                              partitions          partitions
+after the tree                93                  82
+on the global routes          429                 96
+on the extracted routes       0                   0
+by the ECO stage              5 added, 14 gone    25 added
+in the final netlist          513 (1.02%)         203 (0.40%)
+============================  ==================  ==================
 
 The SI pins of the scan flops have a hold check that no condition disables,
 so functional mode repairs the chain links too. Inside each clock's tree it
@@ -1567,11 +1736,35 @@ SRAM clock buffers              The step to weaker cells is judged once, on
                                 placement estimates at SS, and only delays a
                                 pin. In release 1.4 g_ring[2] ends exactly
                                 10.0 ps ahead of the released range at SS.
-scan enable tree                The partition's scan_en and test_mode nets
-                                are repaired once, after the tree. The
-                                later repairs hold them constant and do not
-                                see them, so only the sign-off command's
+scan enable tree                The scan_en and test_mode nets of both
+                                levels are repaired once, after the tree.
+                                The later repairs hold them constant and do
+                                not see them, so only the sign-off command's
                                 slew check guards them after routing.
+top's group aim                 The top's sink groups aim at a fixed 440 ps
+                                at SS, set from a trial layout, while the
+                                router gives the trunk 215 to 222 ps at the
+                                partition pins between runs. The balance
+                                runs before the SRAM clock buffers are hung,
+                                which move a gate group by up to 6 ps, and
+                                nothing in the stage bounds the result. The
+                                flat clock tree check judges it on the final
+                                layouts.
+partition inputs at the top     The ECO stage judges a buffer that it adds
+                                before the buffer is routed, and reads the
+                                constraints before the wires. The one input
+                                that it buffered in the trial reads 4 ps
+                                below its 27 ps aim on the router's final
+                                wires. Only the sign-off command's slack
+                                guards hold into the partitions.
+top's clock power               The top's sink groups each have their own
+                                buffered route from the root, and the top's
+                                power at the workload is 0.86 mW over
+                                release 1.4's (run r31).
+hold repair padding             The repair on the global routes adds most of
+                                the top's hold buffers for a few ends that
+                                miss its margin (283 buffers for 3 ends in
+                                the trial of the design review).
 ==============================  ==============================================
 
 14.4 Mutants that no input reaches

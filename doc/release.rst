@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : Crosswind-RTSA releases 1.4 to 1.0
+.. release.rst : Crosswind-RTSA releases 1.5 to 1.0
 .. ============================================================================
 
 ================================
@@ -7,10 +7,75 @@ Crosswind-RTSA releases
 ================================
 
 -----------------
-1 Release 1.4
+1 Release 1.5
 -----------------
 
 1.1 Contents
+~~~~~~~~~~~~
+
+Release 1.5 lays the top out again, from its floorplan on, against the
+released 1.4 partition, whose views it reads as they are (final DEF
+db9df054...). The top's function, constraints, outline, ports, pin shapes,
+pin order, partition and SRAM places and power grid are those of release
+1.4, which the sign-off command's frozen check confirms against the routed
+1.2 top. Only its placement, clock tree, chains, repairs and routes are
+new. No RTL, testbench or constraint file changes.
+
+The top's clk_core tree is designed at the two causes that run r17 found.
+Every stage of the top's flow estimates wires from the extraction rules, so
+the tree builder no longer prices the long clock wire to the west-edge
+synchronizers at four times its extracted delay. The top's sinks hang on
+twelve groups (the west-strip synchronizers, each grid bank's clock gates
+and its other registers, the readout's row gates and its other registers,
+and the north band's control units), each below a head buffer on a delay
+line beside the root, and each group is moved along the line after the
+tree until its latest register meets the partitions' (specification 12.4).
+The trunk's branches drive the partition clock pins without the leaf
+buffers of earlier releases, which brings the pins 13 ps earlier, and the
+trunk no longer names a wide rule that the router never routed. The flat
+clk_core skew at SS falls from 78.3 to 27.7 ps and the insertion from
+474.0 to 445.0 ps, which closes the two rows held since release 1.2.
+
+The chains are ordered along the built tree by the rule of section 11, on
+the rules' estimate. The scan enable and test mode nets are repaired after
+the tree with their wires estimated, as in the 1.4 partition. The repair
+margins were derived again (section 13.3): the estimates now lie within 5
+ps of the sign-off command's wires for 99.6% of the pins or more, and the
+top keeps 10, 10 and 5 ps. The router's extraction still reads the
+partition inputs up to 13.8 ps better than the sign-off command's, so a
+scripted ECO stage on the routed top repairs them to 27 ps at FF and
+removes any cell left without loads. No cell of the final top drives
+nothing (two in release 1.4).
+
+The shift-mode hold exceptions inside one clock (the partition's sample
+FIFO, the top's cfg_if and readout groups) are proved on the final
+netlists of both levels, with failing cases (specification 13.4, run r29).
+
+The hand-off folder holds the 1.4 partition and the 1.5 top, with both
+levels' chain order. ``make handoff-1.4`` and ``make signoff-1.4`` build
+and sign off release 1.4 in build/handoff-1.4.
+
+1.2 Open items
+~~~~~~~~~~~~~~
+
+The top's power at the workload is 217.97 mW against release 1.4's
+217.11 mW. The 0.86 mW is the clock tree's: each of the twelve sink groups
+has its own buffered route from the root. Of three attempts in run r30,
+one group below one head gave the power back but a flat skew of 44.9 ps
+and was not signed off (signoff/pending).
+
+The flat clk_smp skew stays at 9.1 ps against release 1.3's 4.9 ps, set by
+the 1.4 partition, and the bench's runs took 48 s at the partition and 44 s
+at the top against 40 s (signoff/pending). The top's group aim is a fixed
+number, the ECO stage judges a buffer before routing it, and the hold
+repair on the global routes pads ends that meet its margin (specification
+14.3, design review section 7).
+
+-----------------
+2 Release 1.4
+-----------------
+
+2.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.4 lays the channel partition out again, from its floorplan on,
@@ -52,7 +117,7 @@ The hand-off folder holds both 1.4 levels, with the partition's chain order
 (rtsa_channel.scan_chains.txt) beside the top's. ``make handoff-1.3`` and
 ``make signoff-1.3`` are the targets that build and sign off release 1.3.
 
-1.2 Open items
+2.2 Open items
 ~~~~~~~~~~~~~~
 
 The flat clk_smp skew of release 1.3 (4.9 ps) is not held: the 1.4
@@ -65,10 +130,10 @@ partition's margin falls from 18 to 5 ps as section 13.3 derives. The bench
 time is listed with the figure of this release's clean run.
 
 -----------------
-2 Release 1.3
+3 Release 1.3
 -----------------
 
-2.1 Contents
+3.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.3 closes the verification of the released function and restores
@@ -100,7 +165,7 @@ off the supplies until the stage after the clock tree (run r22). The
 released layouts are connected, and CI's placement joins them at the
 stitch.
 
-2.2 Open items
+3.2 Open items
 ~~~~~~~~~~~~~~
 
 The three figures of release 1.2 in signoff/pending (clk_core skew and
@@ -115,10 +180,10 @@ tools/README.rst), and the weaknesses of the testbench are listed in
 specification 14.3.
 
 -----------------
-3 Release 1.2
+4 Release 1.2
 -----------------
 
-3.1 Contents
+4.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.2 lays the top level out again, from its floorplan on, from the
@@ -138,7 +203,7 @@ derive the demand again, and the design review's section 5 lists the
 review of the change. The hand-off gains rtsa_top.scan_chains.txt, the
 order of the top's chains with each element's polarity.
 
-3.2 Figures before and after
+4.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the top's figures of release 1.1 (run r15) and release 1.2
@@ -163,7 +228,7 @@ IR drop                             1.03%               1.03%
 sign-off                            SIGNOFF PASS        SIGNOFF PASS
 ==================================  ==================  ==================
 
-3.3 Open items
+4.3 Open items
 ~~~~~~~~~~~~~~
 
 The skew and insertion of the rebuilt tree and the hold at the partitions'
@@ -176,10 +241,10 @@ the gate's 4-cycle reply without timing valid (E-4), and the equivalence
 checker ends INCONCLUSIVE on the ECO'd partition's final netlist.
 
 -----------------
-4 Release 1.1
+5 Release 1.1
 -----------------
 
-4.1 Contents
+5.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.1 closes two functional faults of release 1.0 that its own
@@ -203,7 +268,7 @@ hold, routes only the changed nets, extracts, repairs once more where the
 extracted wires need it, and writes the database, DEF, netlist, SPEF and
 GDS. The top's ECO times against the ECO'd partition's views.
 
-4.2 Ports and registers
+5.2 Ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No port, pin, pin shape or outline changes at either level, which the
@@ -226,7 +291,7 @@ top registers           four new flops, u_gate.g_channel[c].period_kept, each
                         a scan flop in the top's chain 18 or 19
 ======================  =======================================================
 
-4.3 Items of release 1.0 that it closes
+5.3 Items of release 1.0 that it closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Repeated SSB messages for one channel no longer delay the gate's reply
@@ -240,10 +305,10 @@ every project check passed on those layouts. The README lists what stays
 open.
 
 -----------------
-5 Release 1.0
+6 Release 1.0
 -----------------
 
-5.1 Contents
+6.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.0 is Crosswind-RTSA at full size in ASAP7 at 1.0 GHz: rtsa_top with
@@ -274,7 +339,7 @@ The hand-off folder holds, for each level, the GDS, the LEF, Liberty and SPEF
 at SS, TT and FF, the final netlist, an SDC of each mode and corner that
 reads without the sign-off command's helper, and the hold-buffer report.
 
-5.2 How to rebuild
+6.2 How to rebuild
 ~~~~~~~~~~~~~~~~~~
 
 Each command below runs from a clean checkout of commit dceb363 with build/
@@ -292,7 +357,7 @@ command                result                                                   
                        equivalence, early sign-off, failing cases)
 =====================  ============================================================  ===========
 
-5.3 Open items
+6.3 Open items
 ~~~~~~~~~~~~~~
 
 signoff/pending has no row. The items below stay open in this release.

@@ -42,6 +42,9 @@ r24    both             sign-off        +40.9 /   0         +14.9 /    -        
 r25    rtsa_channel     sign-off        +48.0     0         +9.8       -          0      4,201.7
 r28    both             sign-off        +48.0 /   0         +9.8 /     -          0      4,201.7 / 4,269.6
                                         +50.6               +13.1
+r30    rtsa_top         GDS, trials     -         -         -          -          -      -
+r31    both             sign-off        +48.0 /   0         +9.8 /     -          0      4,201.7 / 4,282.1
+                                        +50.9               +12.5
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -72,4 +75,8 @@ layouts equal those of r18. r25 lays the partition out again for release
 record of the equivalence checker on it, r27 records the constraint fix and
 the top's ECO, and r28 is the clean, uninterrupted make signoff of release
 1.4 at commit a9042c2. r29 is a record of verification (the proof of the
-shift-mode hold exceptions on r28's netlists) and has no row.
+shift-mode hold exceptions on r28's netlists) and has no row. r30 records
+the attempts at the release 1.5 top, judged by the top's clock sinks by
+stage and group, the hold-buffer check and the power check, and r31 is the
+clean, uninterrupted make signoff of release 1.5 at commit dedd80c, with
+make signoff-1.4 and make signoff-1.3 in the same build.
