@@ -143,6 +143,24 @@ two, which the stage removed.
 Older releases in the same build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff-1.4`` ran next in the same build, then CI on a clean clone
-of main with nothing else running, then ``make signoff-1.3``.
+``make signoff-1.4`` ran next in the same build, whole, in 57 minutes 15
+seconds (11:03 to 12:01), with the project's trial runs of run r30 (E15
+and E16 and their power checks) sharing the machine for its first 25
+minutes. It built the 1.4 top's ECO (final DEF 9e2181ff..., that of run
+r28) and its hand-off folder build/handoff-1.4, and passed::
+
+    SIGNOFF PASS rtsa_channel-1.4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtsa_top-1.4: 31 passed; not applicable: antenna, rebuilt, faults
+    figures: ... cell_area_um2=4269.6 ... power_mw=217.11 ... setup_slack_ns=0.050639 hold_slack_ns=0.013111 ...
+    every check passed
+
+The record check passed at both levels against the figures of run r28, and
+make checks-1.4 passed every check.
+
+CI then ran on a clean clone of commit e88259c, with an empty HOME and
+nothing else running, and .ci/run passed in 13 minutes 57 seconds (12:05
+to 12:19), with the early sign-off of the top under rtsa_top-1.5.
+``make signoff-1.3`` ran last in the same build as this run.
+
+@S13R@
 
