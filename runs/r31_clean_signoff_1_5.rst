@@ -162,5 +162,5 @@ nothing else running, and .ci/run passed in 13 minutes 57 seconds (12:05
 to 12:19), with the early sign-off of the top under rtsa_top-1.5.
 ``make signoff-1.3`` ran last in the same build as this run.
 
-@S13R@
+Its verdicts are given below once the run ends.
 
