@@ -42,10 +42,13 @@ the tree with their wires estimated, as in the 1.4 partition. The repair
 margins were derived again (section 13.3): the estimates now lie within 5
 ps of the sign-off command's wires for 99.6% of the pins or more, and the
 top keeps 10, 10 and 5 ps. The router's extraction still reads the
-partition inputs up to 13.8 ps better than the sign-off command's, so a
+partition inputs up to 14.5 ps better than the sign-off command's, so a
 scripted ECO stage on the routed top repairs them to 27 ps at FF and
 removes any cell left without loads. No cell of the final top drives
-nothing (two in release 1.4).
+nothing (two in release 1.4). The top's hold buffers fall from 513 (1.02%
+of its cell area) to 203 (0.40%), those on partition inputs from 351 to
+34, and hold at FF into the partitions rises from +13.1 to +26.4 ps on the
+sign-off command's wires (run r31).
 
 The shift-mode hold exceptions inside one clock (the partition's sample
 FIFO, the top's cfg_if and readout groups) are proved on the final
