@@ -1050,6 +1050,25 @@ top's registers                     395.6 to 474.0 ps   417.3 to 445.0 ps
 flat skew / insertion               78.3 / 474.0 ps     27.7 / 445.0 ps
 ==================================  ==================  ==================
 
+The insertion budget of release 1.5 at SS is given below, from the flat
+check and the trunk's own timing on the router's extraction (runs r30 and
+r31).
+
+==================================  ======================================
+level                               arrival at SS
+==================================  ======================================
+root mux output                     about 49 ps
+trunk, four BUFx24 levels to the    214.7 to 215.7 ps
+partition pins
+partitions' registers               419.6 to 440.4 ps
+delay line, one BUFx12f stage       about 16 ps a stage (11 ps at FF), 8 to
+                                    17 stages before a head
+groups' latest registers, aim       440 ps
+top's registers                     417.3 to 445.0 ps
+top's SRAM clock pins               371.0 to 383.7 ps
+clk_fab registers                   up to 364.9 ps
+==================================  ======================================
+
 The groups cost clock power. Each has its own tree from its head beside
 the root, so the builder lays a buffered route from the north-east corner
 to each group, and the top's clock tree takes 2.77 mW at the workload
