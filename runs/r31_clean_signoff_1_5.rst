@@ -110,7 +110,7 @@ make checks-1.5 passed every check::
 At FF the flat clk_core skew is 49.4 ps and the insertion 307.8 ps (62.7
 and 320.3 ps in release 1.4). The top's SLVT share rises from 7.82% to
 10.52% (limit 35%): its final netlist holds 2,876 SLVT cells against
-2,135, of them 141 more buffers (the clock tree's) and about 600 more logic
+2,135, of them 141 more buffers (105 more in the clock tree) and about 600 more logic
 cells (OA21 170, AOI21 157, INV 73 and others). Which paths drew the
 timing repair to them was not analysed. The 24 chains shift intact, the gate latency
 is 3 cycles in every copy, no control output is unknown after the minimum
