@@ -164,7 +164,18 @@ make checks-1.4 passed every check.
 CI then ran on a clean clone of commit e88259c, with an empty HOME and
 nothing else running, and .ci/run passed in 13 minutes 57 seconds (12:05
 to 12:19), with the early sign-off of the top under rtsa_top-1.5.
-``make signoff-1.3`` ran last in the same build as this run.
+``make signoff-1.3`` ran last in the same build, whole, in 52 minutes 47
+seconds (12:14 to 13:07), with nothing else running. It built the hand-off
+folder build/handoff-1.3 from the layouts above and passed::
 
-Its verdicts are given below once the run ends.
+    SIGNOFF PASS rtsa_channel-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtsa_top-1.2: 31 passed; not applicable: antenna, rebuilt, faults
+    figures: ... cell_area_um2=4269.6 ... power_mw=217.89 ... setup_slack_ns=0.050639 hold_slack_ns=0.00567 ...
+    every check passed
+
+The record check passed at both levels against the figures of release
+1.3, and make checks-1.3 passed every check. Releases 1.4 and 1.3 are thus
+signed off again whole with the sign-off configurations that release 1.4
+moved the top's modes into. Their benches took 54 and 44 s (1.4, while the
+trials shared the machine) and 52 and 55 s (1.3).
 
