@@ -145,7 +145,8 @@ The top raises a new request only after reg_ack is low, and it has at most one
 access in flight to all four partitions, except for broadcast writes, which go
 to all four at once. The partition never raises reg_ack while its core is in
 reset. An access to the twiddle table (reg_addr < 0x100) that meets a running
-transform completes after that transform ends (section 12.2).
+transform completes after the last butterfly stage of that transform, before
+its power pass (section 12.2).
 
 ---------------
 5 SSB messages
@@ -177,10 +178,12 @@ a channel whose sample path is in reset, as seen by the top, is discarded.
 start_valid is a one-cycle pulse with start_count, the sample count at which
 a TDD period begins, and is sent by the top for every accepted SSB message of
 the channel. The partition places its windows from it as given in the
-Crosswind-RTSA specification, section 3.3, and STATUS.placed shows that a
-start count is in use. No window opens before the first start count after a
-core or sample reset. A start count that arrives while windows run re-places
-the windows from the next one not yet open and clears the lock.
+Crosswind-RTSA specification, section 3.3, and STATUS.placed is set by the
+first placement. No window opens before the first start count after a core or
+sample reset. A start count that arrives while windows run re-places the
+windows from the next one not yet open. Each placement, from a start count or
+when CTRL.run rises, clears the lock, and a start count that arrives while
+CTRL.run = 0 is placed when CTRL.run rises (specification, section 4.4).
 
 A window that starts fewer than 768 samples after the start of an opened
 window that has not yet closed is not opened (Crosswind-RTSA specification,
@@ -292,8 +295,11 @@ address        name      access              reset        fields
 0x100          CTRL      RW                  0            [0] run: windows open only while 1
 0x101          WINDOW    RW                  96           [7:0] T, stored with bit 0 cleared and clamped to 88..128,
                                                           reads back the effective value
-0x102          TRACK     RW                  0x0000_4408  [4:0] quality q, [11:8] lock_count, [15:12] loss_count
-0x103          STATUS    RO, bit 2 W1C       0            [0] locked, [1] placed, [2] overrun (sticky, write 1 to clear),
+0x102          TRACK     RW                  0x0000_4408  [4:0] quality q, [11:8] lock_count (at least 1),
+                                                          [15:12] loss_count (at least 2)
+0x103          STATUS    RO, bit 2 W1C       0            [0] locked, [1] placed (set by the first placement after a core
+                                                          or sample reset, cleared only by those resets), [2] overrun
+                                                          (sticky, write 1 to clear),
                                                           [15:8] e_k of the last window judged by the tracker
                                                           (signed, 0 for a window that was not opened),
                                                           [20:16] block exponent of the last transform
@@ -304,10 +310,12 @@ address        name      access              reset        fields
 =============  ========  ==================  ===========  ==============================================================
 
 CYCLES counts clk_core cycles from the window's last ring write to the cycle
-in which its RB 65 is driven on rbp\_. A window that is opened and dropped by
-a reset is not counted in WINDOWS. A sample reset clears STATUS.locked,
-STATUS.placed and STATUS[15:8] and keeps the other registers. The twiddle table
-is not reset and must be loaded after power-up.
+in which its RB 65 is driven on rbp\_. CYCLES is updated at each RB power, so
+a read during a power pass can show the count to the latest RB power so far. A
+window that is opened and dropped by a reset is not counted in WINDOWS. A
+sample reset clears STATUS.locked, STATUS.placed and STATUS[15:8] and keeps
+the other registers. The twiddle table is not reset and must be loaded after
+power-up.
 
 ------------------------------------
 12 Requests that meet
@@ -327,12 +335,12 @@ clear-on-read the update stays in the grid in both cases.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register read or write of the twiddle table that meets a running transform
-completes after that transform ends, so a transform always uses the table as
-it was at its start. When an access and a transform start fall in the same
-cycle, the access is served first and the transform starts one cycle later,
-so CYCLES reads 5,624 for that window. The wait lasts up to a whole
-transform (about 5,300 cycles), and the cfg_ack follows it. The table is normally loaded while
-CTRL.run = 0.
+completes after the last butterfly stage of that transform, before its power
+pass, so a transform always uses the table as it was at its start. When an
+access and a transform start fall in the same cycle, the access is served
+first and the transform starts one cycle later, so CYCLES reads 5,624 for that
+window. The wait lasts up to a whole transform (about 5,300 cycles), and the
+cfg_ack follows it. The table is normally loaded while CTRL.run = 0.
 
 12.3 SSB message and window numbering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,9 +428,10 @@ open windows                 rst_smpN_n          Dropped without a close, a tran
                                                  window already closed is transformed and its RB powers delivered.
                                                  The top clears timing valid[N], so later windows get enable 0
                                                  until a new SSB message.
-readout buffer into clk_fab  rst_core_n          axis_tvalid falls on the first axis_aclk edge in reset, also
-                                                 with a beat not yet transferred, and stays low for at least two
-                                                 edges. The rest of the readout is dropped, no beat is repeated,
+readout buffer into clk_fab  rst_core_n          axis_tvalid is low on every axis_aclk edge from 6 ns after
+                                                 rst_core_n falls, also with a beat not yet transferred, and stays
+                                                 low for at least two edges. A beat transferred before then is a
+                                                 normal beat. The rest of the readout is dropped, no beat is repeated,
                                                  the interrupted channel sends no tlast, and the grids are zeroed.
 SSB port                     rst_core_n          ssb_ready is low, no message is accepted.
 ===========================  ==================  =================================================================

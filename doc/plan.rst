@@ -162,7 +162,8 @@ The first window is the first symbol s, counting from 0 and on into the next
 period, with q(P, s) - (N + 16) >= 0 (signed). The second window is the next
 symbol. No window opens before the first start count. A start count that
 arrives while windows run re-places the windows from the next one not yet
-open, and open windows finish normally. A new start count clears the lock.
+open, and open windows finish normally. Each placement clears the lock and
+both runs (section 4.4).
 
 3.4 Position recursion
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +248,13 @@ loss of lock (section 4.4) moves windows k+2 and k+3 back to the nominal grid,
 and when the tracked timing had drifted more than 328 samples later than that
 grid, window k+2 starts less than 768 samples after window k+1 and is not
 opened. Window k+3 and the windows after it lie on the nominal grid and open
-normally. The 328 samples are 1,096 less 768 and count window k+1's own
-start, after the corrections of its chain. Where window k+2 is symbol 0,
-which follows 1,160 samples after symbol 55, the figure is 392.
+normally. Where the drift exceeds Delta(s_{k+1}) - 1,024 - T samples (1,072 at
+T = 96), window k+3's start has passed when window k+1 closes. It is not
+opened either and coasts without setting STATUS.overrun, and window k+4 and
+the windows after it open normally. The 328 samples are 1,096 less 768 and
+count window k+1's own start, after the corrections of its chain. Where window
+k+2 is symbol 0, which follows 1,160 samples after symbol 55, the figure is
+392.
 
 Windows open only while CTRL.run = 1. A window that is open when CTRL.run
 falls finishes normally, and when CTRL.run rises again the windows are placed
@@ -309,8 +314,15 @@ allowed corrections with abs(e) >= 2 and clears on one with abs(e) <= 1. When
 it reaches TRACK.loss_count at window k, locked = 0, both runs clear, and
 windows k+2 and k+3 take their nominal positions n_{k+2} and n_{k+3}. The
 correction of window k+1 is then not applied to window k+3, but it still
-counts in the runs. Tracking goes on from window k+2. A new start count, a sample reset and a core reset clear
-the lock and both runs. lock_count and loss_count must be at least 1.
+counts in the runs. Tracking goes on from window k+2.
+
+Each placement (section 3.3), from a start count or when CTRL.run rises, a
+sample reset and a core reset clear the lock and both runs. A start count
+that arrives while CTRL.run = 0 is placed when CTRL.run rises.
+
+lock_count must be at least 1 and loss_count at least 2. With loss_count = 1,
+a loop held back by a window with enable 0 can turn the other loop's next
+correction into a loss, and the pull-in of section 4.3 is not kept.
 
 -----------------
 5 Transform
@@ -555,18 +567,20 @@ Register groups can be clocked through clock_gate cells (ICGx1). The clk_core
 path inside a partition is budgeted with one gate level. Every gate takes
 scan_en on SE, so that shift clocks every flop.
 
-The crossings are few and fixed. Samples cross from clk_smp to clk_core through
-the Gray-pointer FIFO of 8 entries. Its core side takes an entry in every
-clk_core cycle in which the synchronized write pointer shows one, and its write
-side sees the read pointer two clk_smp cycles late, so the write side never
-counts more than three entries in use. The full flag needs 8 and can rise only
-if clk_core stops, or runs slower than clk_smp, while samples arrive. A sample
-that arrives while the FIFO is full is not written and not counted, so the
-sample count and every window position then lag the link by the dropped
-samples until the next sample or core reset. Register requests cross between
-clk_cfg and clk_core as a four-phase level handshake, each level through a
-sync_bit, with address and data held stable while the request is high.
-clk_core and clk_fab are related and timed as synchronous clocks.
+The crossings are few and fixed. Samples cross from clk_smp to clk_core
+through the Gray-pointer FIFO of 8 entries. Its core side takes an entry in
+every clk_core cycle in which the synchronized write pointer shows one, and
+its write side sees the read pointer two clk_smp cycles late, so the write
+side never counts more than three entries in use. The full flag needs 8 and
+can rise only if clk_core stops, or runs slower than clk_smp, while samples
+arrive. A sample that arrives while the FIFO is full is not written and not
+counted, so the sample count and every window position then lag the link by
+the dropped samples until the next sample or core reset. A sample is written
+into the FIFO on the clk_smp edge after the one that takes it, so while
+clk_smp is stopped its last sample waits for the next edge. Register requests
+cross between clk_cfg and clk_core as a four-phase level handshake, each level
+through a sync_bit, with address and data held stable while the request is
+high. clk_core and clk_fab are related and timed as synchronous clocks.
 
 -----------
 10 Resets
