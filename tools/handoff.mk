@@ -18,22 +18,22 @@ HANDOFF_SCRIPTS := flow/scripts/handoff_sdc.tcl flow/scripts/handoff_design.tcl 
 # One layout session writes each mode and corner from the project's SDC on
 # the final layout. A clean session then reads the file back on the same
 # netlist and parasitics, and must find the project's worst slack.
-#   $(call handoff_env,LEVEL,DB,SPEF_PREFIX,DIR[,PARTITION_VIEWS[,FUNC_SDC]])
+#   $(call handoff_env,LEVEL,DB,SPEF_PREFIX,DIR[,PARTITION_VIEWS[,FUNC_SDC[,SHIFT_SDC]]])
 define handoff_env
 HANDOFF_LEVEL=$1 HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DB=$2 \
 HANDOFF_SPEF=$3_$$corner.spef CHANNEL_VIEWS=$(or $5,$(TOP_CHANNEL_VIEWS)) FLOW_HOME=$(FLOW_HOME) \
-PROJECT_SDC=$(if $6,$$(test $$mode = func && echo $6 || echo constraints/$1.$$mode.sdc),constraints/$1.$$mode.sdc) HANDOFF_SDC=$4/$1.$$mode.$$corner.sdc \
+PROJECT_SDC=$(if $6,$$(test $$mode = func && echo $6 || echo $(or $7,constraints/$1.$$mode.sdc)),constraints/$1.$$mode.sdc) HANDOFF_SDC=$4/$1.$$mode.$$corner.sdc \
 HANDOFF_FIGURES=$4/$1.$$mode.$$corner.project
 endef
 
-#   $(call handoff_sdc,LEVEL,DB,SPEF_PREFIX,DIR[,PARTITION_VIEWS[,FUNC_SDC]])
+#   $(call handoff_sdc,LEVEL,DB,SPEF_PREFIX,DIR[,PARTITION_VIEWS[,FUNC_SDC[,SHIFT_SDC]]])
 define handoff_sdc
 rm -rf $4 && mkdir -p $4 && failed=0 && \
 for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
   name=$4/$1.$$mode.$$corner; \
-  $(call handoff_env,$1,$2,$3,$4,$5,$6) $(LAYOUT) -threads $(THREADS) -exit flow/scripts/handoff_sdc.tcl \
+  $(call handoff_env,$1,$2,$3,$4,$5,$6,$7) $(LAYOUT) -threads $(THREADS) -exit flow/scripts/handoff_sdc.tcl \
     > $$name.log 2>&1 || { tail -20 $$name.log; exit 1; }; \
-  $(call handoff_env,$1,$2,$3,$4,$5,$6) $(LAYOUT) -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl \
+  $(call handoff_env,$1,$2,$3,$4,$5,$6,$7) $(LAYOUT) -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl \
     > $$name.check.log 2>&1 || failed=1; \
   grep -h "^FAIL" $$name.check.log || tail -1 $$name.check.log; \
 done; done; \
