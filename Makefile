@@ -11,8 +11,10 @@ include tools/handoff.mk
 include tools/equiv.mk
 include tools/eco.mk
 include tools/release_1_2.mk
+include tools/partition_layout.mk
 include tools/channel_1_4.mk
 include tools/top_1_4.mk
+include tools/top_layout.mk
 include tools/top_1_5.mk
 include tools/equiv_1_4.mk
 include tools/equiv_shift.mk
