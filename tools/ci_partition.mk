@@ -1,34 +1,35 @@
 # ==============================================================================
 # ci_partition.mk : patched partition placed and checked in CI
 # ==============================================================================
-# Included after flow.mk, equiv.mk, eco.mk and channel_1_4.mk, whose paths,
-# steps and stamps it uses. No released layout is read or written here.
+# Included after flow.mk, equiv.mk, eco.mk, channel_1_4.mk and
+# release_1_6.mk, whose paths, steps and stamps it uses. No released layout
+# is read or written here.
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# The patched netlist with the 1.4 partition's own settings, hooks, pins and
-# cell list, as place-channel-1.4 runs them, through detailed placement in a
-# work folder of its own.
-CI_PLACED         := $(ECO_CHANNEL)/placed
+# The netlist of the 1.6 RTL with the 1.6 partition's own settings, hooks,
+# pins and cell list, as place-channel-1.6 runs them, through detailed
+# placement in a work folder of its own.
+CI_PLACED         := $(R16_BUILD)/rtsa_channel/placed
 CI_PLACED_RESULTS := $(CI_PLACED)/results/asap7/rtsa_channel/base
 CI_PLACED_DB      := $(CI_PLACED_RESULTS)/3_place.odb
 CI_PLACED_DEF     := $(CI_PLACED_RESULTS)/3_place.def
 CI_PLACE_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(R14_CH_CONFIG)) \
+  DESIGN_CONFIG=$(abspath $(R16_CH_CONFIG)) \
   WORK_HOME=$(abspath $(CI_PLACED)) \
-  SYNTH_NETLIST_FILES=$(abspath $(ECO_CHANNEL_NETLIST)) \
+  SYNTH_NETLIST_FILES=$(abspath $(R16_CHANNEL_NETLIST)) \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: ci-place-channel
-ci-place-channel: eco-synth-channel
-	$(call if_changed,$(ECO_BUILD)/stamps/placed-channel.sha,\
-	  $(ECO_CHANNEL_NETLIST) $(R14_CH_RELEASED_PINS) $(CHANNEL_SDC) $(R14_CH_SCRIPTS),\
+ci-place-channel: synth-channel-1.6
+	$(call if_changed,$(R16_BUILD)/stamps/placed-channel.sha,\
+	  $(R16_CHANNEL_NETLIST) $(R16_CH_RELEASED_PINS) $(CHANNEL_SDC) $(R16_CH_SCRIPTS),\
 	  rm -rf $(CI_PLACED) && mkdir -p $(CI_PLACED) && \
 	  { $(CI_PLACE_FLOW) place > $(CI_PLACED)/place.log 2>&1 \
 	    || { tail -20 $(CI_PLACED)/place.log; false; }; } && \
-	  echo "rtsa_channel patched netlist placed with the 1.4 settings: $(CI_PLACED_DEF)")
+	  echo "rtsa_channel 1.6 netlist placed with the 1.6 settings: $(CI_PLACED_DEF)")
 
 # ------------------------------------------------------------------------------
 # Placed-design check
@@ -85,19 +86,19 @@ ci-check-placed-bad:
 # ------------------------------------------------------------------------------
 # Equivalence with the patched RTL
 # ------------------------------------------------------------------------------
-# As equiv-channel, with the patched RTL and its synthesis stages as hints.
-CI_EQUIV     := $(EQUIV_BUILD)/rtsa_channel_eco_placed
-CI_EQUIV_BAD := $(EQUIV_BUILD)/rtsa_channel_eco_placed_bad
+# As equiv-channel, with the 1.6 RTL and its synthesis stages as hints.
+CI_EQUIV     := $(EQUIV_BUILD)/rtsa_channel_1_6_placed
+CI_EQUIV_BAD := $(EQUIV_BUILD)/rtsa_channel_1_6_placed_bad
 
 .PHONY: ci-equiv-channel ci-equiv-channel-bad
 ci-equiv-channel: ci-place-channel
-	$(call if_changed,$(ECO_BUILD)/stamps/placed-equiv-channel.sha,\
-	  $(ECO_BUILD)/stamps/source.sha $(CI_PLACED_DB) $(ECO_CHANNEL)/synth/stages/ladder.txt \
+	$(call if_changed,$(R16_BUILD)/stamps/placed-equiv-channel.sha,\
+	  $(R16_BUILD)/stamps/source.sha $(CI_PLACED_DB) $(R16_BUILD)/rtsa_channel/synth/stages/ladder.txt \
 	  tools/equiv.mk tools/equiv_netlist.tcl tools/equiv_channel.yaml.in,\
 	  rm -rf $(CI_EQUIV) && mkdir -p $(CI_EQUIV)/in && \
-	  $(call equiv_reference,$(CI_EQUIV),rtsa_channel,$(ECO_CHANNEL_RTL),$(CHANNEL_REF_LIBS)) && \
+	  $(call equiv_reference,$(CI_EQUIV),rtsa_channel,$(R16_CHANNEL_RTL),$(CHANNEL_REF_LIBS)) && \
 	  $(call equiv_netlist,$(CI_EQUIV),$(CI_PLACED_DB),rtsa_channel) && \
-	  cp -r $(ECO_CHANNEL)/synth/stages $(CI_EQUIV)/in/stages && \
+	  cp -r $(R16_BUILD)/rtsa_channel/synth/stages $(CI_EQUIV)/in/stages && \
 	  $(call equiv_job,$(CI_EQUIV),tools/equiv_channel.yaml.in) && \
 	  $(call equiv_run,$(CI_EQUIV)))
 

@@ -25,7 +25,7 @@ R15_PLACE_FILES = tools/top_estimates_1_5.tcl flow/rtsa_top/config.mk flow/rtsa_
 R15_CTS_SCRIPTS = tools/top_estimates_1_5.tcl tools/top_trunk_routing_1_5.tcl flow/rtsa_top/config.mk \
   flow/rtsa_top_1_2/config.mk $(R14_TOP_SDC) \
   $(addprefix flow/scripts/,top_cts_1_5.tcl clock_cells.tcl top_post_cts_1_5.tcl top_clock_balance.tcl \
-  top_scan_order.tcl scan_order.tcl top_post_cts.tcl top_clock_report.tcl)
+  top_scan_order.tcl scan_order.tcl top_post_cts.tcl top_scan_enable.tcl top_clock_report.tcl)
 R15_ROUTE_SCRIPTS = tools/top_estimates_1_5.tcl flow/rtsa_top/config.mk flow/rtsa_top_1_2/config.mk $(R14_TOP_SDC) \
   flow/scripts/top_fastroute.tcl flow/scripts/top_post_route.tcl
 
