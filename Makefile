@@ -16,7 +16,9 @@ include tools/channel_1_4.mk
 include tools/top_1_4.mk
 include tools/top_layout.mk
 include tools/top_1_5.mk
+include tools/partition_equiv.mk
 include tools/equiv_1_4.mk
+include tools/release_1_6.mk
 include tools/equiv_shift.mk
 include tools/long_runs.mk
 include mk/proofs.mk
@@ -26,19 +28,20 @@ include tools/ci_partition.mk
 include mk/checks.mk
 include mk/release_1_4.mk
 include mk/release_1_5.mk
+include mk/release_1_6.mk
 include mk/shift_proof.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The default goal builds release 1.5: the 1.4 partition, the top laid out
-# again against it, and what chip integration takes for each level: GDS,
-# LEF, Liberty and SPEF at every corner, the final netlist, the SDC of both
-# modes at every corner, the hold buffer report and the order of every
-# chain. The 1.2 top is built on the way, from releases 1.0 and 1.1, for
-# the pins that the 1.5 top keeps. handoff-1.4 (the 1.4 partition with the
-# 1.2 top changed by ECO), handoff-1.3, handoff-1.1 and handoff-1.0 gather
-# the same for the earlier releases. A hold buffer budget that is exceeded
+# The default goal builds release 1.6: the partition and the top laid out
+# again from the 1.6 RTL, and what chip integration takes for each level:
+# GDS, LEF, Liberty and SPEF at every corner, the final netlist, the SDC of
+# both modes at every corner, the hold buffer report and the order of every
+# chain. Releases 1.0 and 1.1 and the 1.2 top are built on the way, for the
+# pins that both levels keep. handoff-1.5 (the 1.4 partition and the 1.5
+# top), handoff-1.4, handoff-1.3, handoff-1.1 and handoff-1.0 gather the
+# same for the earlier releases. A hold buffer budget that is exceeded
 # shows in the report and fails only the checks.
 HANDOFF     := build/handoff
 HANDOFF_1_1 := build/handoff-1.1
@@ -66,7 +69,7 @@ cp $6/rtsa_top.lef $6/rtsa_top_*.lib $6/rtsa_top_*.spef $7/*.sdc $1/rtsa_top/
 endef
 
 .PHONY: handoff handoff-1.1 handoff-1.0
-handoff: handoff-1.5
+handoff: handoff-1.6
 
 handoff-1.1: eco-views-channel eco-handoff-sdc-channel eco-views-top eco-handoff-sdc-top
 	$(call gather,$(HANDOFF_1_1),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
@@ -79,15 +82,15 @@ handoff-1.0: gds-channel views-channel handoff-sdc-channel gds-top views-top han
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.5 from a clean checkout: releases 1.0 and 1.1 to GDS, the 1.2
-# top, the 1.4 partition, the 1.5 top and its ECO stage, the sign-off
-# command on the 1.4 partition (first, since the top's levels check reads
-# its verdict) and on the 1.5 top, then the project's own checks on the 1.5
-# layouts, the shift-mode proofs, the drift run and the gate proof. One
-# whole sign-off runs at a time. SIGNOFF_FLAGS passes options such as
-# --record, after a change that moves the figures. signoff-1.4,
-# signoff-1.3, signoff-1.1 and signoff-1.0 run the same on the earlier
-# releases.
+# Release 1.6 from a clean checkout: releases 1.0 and 1.1 to GDS and the 1.2
+# top, for the pins that both levels keep, the 1.6 partition, the 1.6 top
+# and its ECO stage, the sign-off command on the 1.6 partition (first, since
+# the top's levels check reads its verdict) and on the 1.6 top, then the
+# project's own checks on the 1.6 layouts, the shift-mode proofs, the drift
+# run, the gate proof and the repairs' failing case. One whole sign-off runs
+# at a time. SIGNOFF_FLAGS passes options such as --record, after a change
+# that moves the figures. signoff-1.5, signoff-1.4, signoff-1.3, signoff-1.1
+# and signoff-1.0 run the same on the earlier releases.
 SIGNOFF_FLAGS ?=
 
 # $(call sign_off,CHANNEL_CONFIG,TOP_CONFIG,CHECKS_TARGET)
@@ -101,8 +104,11 @@ checks=$$?; \
 test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
 endef
 
-.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.1 signoff-1.0
-signoff: handoff-1.5
+.PHONY: signoff signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.1 signoff-1.0
+signoff: handoff-1.6
+	$(call sign_off,rtsa_channel_1_6,rtsa_top_1_6,checks-1.6)
+
+signoff-1.5: handoff-1.5
 	$(call sign_off,rtsa_channel_1_4,rtsa_top_1_5,checks-1.5)
 
 signoff-1.4: handoff-1.4
@@ -120,10 +126,17 @@ signoff-1.0: handoff-1.0
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# handoff         release 1.5: the 1.4 partition, the 1.5 top, the hand-off views (default)
-# handoff-1.4     release 1.4 hand-off views in build/handoff-1.4 (handoff-1.3, -1.1, -1.0 likewise)
-# signoff         handoff, the sign-off command on both levels of 1.5, the checks on them
-# signoff-1.4     the same for release 1.4 (signoff-1.3, signoff-1.1, signoff-1.0 likewise)
+# handoff         release 1.6: the 1.6 partition and top, the hand-off views (default)
+# handoff-1.5     release 1.5 hand-off views in build/handoff-1.5 (handoff-1.4, -1.3, -1.1, -1.0 likewise)
+# signoff         handoff, the sign-off command on both levels of 1.6, the checks on them
+# signoff-1.5     the same for release 1.5 (signoff-1.4, -1.3, -1.1, -1.0 likewise)
+# source-1.6      the 1.6 RTL and testbench (synth-channel-1.6, synth-top-1.6 their netlists)
+# gds-channel-1.6 the 1.6 partition to GDS (also place-, cts-, route-, views-channel-1.6)
+# gds-top-1.6     the 1.6 top to GDS before its ECO stage (also place-, cts-, route-top-1.6)
+# eco-top-1.6     the 1.6 top's ECO stage and final layout (also views-top-1.6)
+# checks-1.6      the project's own checks on the 1.6 layouts, the proofs, the drift run
+# check-repairs-1.6-bad  the 1.6 testbench's new checks failing on the RTL without the 1.6 repairs
+# pictures-1.6    the routed 1.6 top and partition, the top's clk_core tree by arrival
 # gds-top-1.5     the 1.5 top to GDS before its ECO stage (also place-, cts-, route-top-1.5)
 # eco-top-1.5     the 1.5 top's ECO stage: hold into the partitions, its final layout (views-top-1.5)
 # checks-1.5      the project's own checks on the 1.5 layouts, the proofs, the drift run

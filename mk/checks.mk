@@ -177,8 +177,10 @@ CLOCK_BAD = FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func \
   CHANNEL_NETLIST=$(CLOCK_BAD_OUT)/rtsa_channel.v CHANNEL_SPEF=$(CLOCK_BAD_OUT)/rtsa_channel.spef \
   TOP_SDC=$(CLOCK_BAD_CASE)/rtsa_top.sdc CHANNEL_SDC=$(CLOCK_BAD_CASE)/rtsa_channel.sdc
 
-# The top's functional constraints are TOP_FUNC_SDC, one file.
-TOP_FUNC_SDC ?= constraints/rtsa_top.func.sdc
+# The top's constraints of each mode are one file, TOP_FUNC_SDC and
+# TOP_SHIFT_SDC.
+TOP_FUNC_SDC  ?= constraints/rtsa_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/rtsa_top.shift.sdc
 
 # $(call timer_runs,SCRIPT,DESIGN,MODES,CORNERS,NAME)
 define timer_runs
@@ -186,7 +188,7 @@ define timer_runs
 	for mode in $3; do for corner in $4; do \
 	  log=$(CHECKS_OUT)/timer/$5_$${mode}_$$corner.log; \
 	  $2 FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    TOP_SDC=$$(test $$mode = func && echo $(TOP_FUNC_SDC) || echo constraints/rtsa_top.$$mode.sdc) \
+	    TOP_SDC=$$(test $$mode = func && echo $(TOP_FUNC_SDC) || echo $(TOP_SHIFT_SDC)) \
 	    CHANNEL_SDC=constraints/rtsa_channel.$$mode.sdc \
 	    $(TIMER) -threads $(CHECK_THREADS) -exit $1 > $$log 2>&1 || failed=1; \
 	  if grep -q '^figures:' $$log; then sed -n '/^figures:/,$$p' $$log | sed 1d; \

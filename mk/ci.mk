@@ -25,19 +25,19 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # The function checks of each level and the layout steps run side by side,
 # each in order, and the first failure stops its side. The layout flow is
 # not safe for parallel make, so the sides are separate make runs, and the
-# function logs are printed at the end. They check what release 1.5 ships:
-# the bench, coverage and mutants of the patched RTL at both levels (the
-# function of release 1.1), the patched partition netlist placed with the
-# 1.4 partition's settings and held to the placed-design, floorplan and scan
-# rules, its proof against the patched RTL, the early sign-off of the placed
-# partition and of the 1.5 top on its synthesized netlist, the drift run
-# and the gate proof, and the failing cases of the project's checks. The
-# shift-mode proofs read final netlists, so they run in make signoff. The
-# layouts of every release are built and signed off by make signoff,
-# signoff-1.4, signoff-1.3, signoff-1.1 and signoff-1.0.
+# function logs are printed at the end. They check what release 1.6 ships:
+# the bench, coverage and mutants of the 1.6 RTL at both levels, the 1.6
+# partition netlist placed with its own settings and held to the
+# placed-design, floorplan and scan rules, its proof against the 1.6 RTL,
+# the early sign-off of the placed partition and of the 1.6 top on its
+# synthesized netlist, the drift run and the gate proof on the 1.6 RTL, and
+# the failing cases of the project's checks. The shift-mode proofs read
+# final netlists, so they run in make signoff. The layouts of every release
+# are built and signed off by make signoff, signoff-1.5, signoff-1.4,
+# signoff-1.3, signoff-1.1 and signoff-1.0.
 .PHONY: ci ci-function-channel ci-function-top ci-layout
 ci:
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory source-1.6
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function-channel > $(CI_OUT)/function_channel.log 2>&1 & channel=$$!; \
 	$(MAKE) --no-print-directory ci-function-top > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
@@ -48,12 +48,12 @@ ci:
 	test $$layout -eq 0 -a $$channel_status -eq 0 -a $$top_status -eq 0
 
 ci-function-channel:
-	signoff run signoff/rtsa_channel_1_4.toml --only lock,design,bench,coverage,mutants -j $(CI_CHANNEL_CORES) \
-	  --out $(CI_OUT)/rtsa_channel_1_4
+	signoff run signoff/rtsa_channel_1_6.toml --only lock,design,bench,coverage,mutants -j $(CI_CHANNEL_CORES) \
+	  --out $(CI_OUT)/rtsa_channel_1_6
 
 ci-function-top:
-	signoff run signoff/rtsa_top_1_5.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
-	  --out $(CI_OUT)/rtsa_top_1_5
+	signoff run signoff/rtsa_top_1_6.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_6
 
 CI_LAYOUT_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_CORES) CHECK_THREADS=$(CI_LAYOUT_CORES)
 
@@ -65,13 +65,13 @@ ci-layout:
 	$(CI_LAYOUT_MAKE) ci-check-floorplan-channel
 	$(CI_LAYOUT_MAKE) ci-equiv-channel
 	$(CI_LAYOUT_MAKE) ci-equiv-channel-bad
-	signoff run signoff/rtsa_channel_1_4.toml --early $(CI_PLACED_DEF) -j $(CI_LAYOUT_CORES) \
-	  --out $(CI_OUT)/rtsa_channel_1_4.early
-	$(CI_LAYOUT_MAKE) eco-synth-top
-	signoff run signoff/rtsa_top_1_5.toml --early $(ECO_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
-	  --out $(CI_OUT)/rtsa_top_1_5.early
-	$(CI_LAYOUT_MAKE) check-drift-loss
-	$(CI_LAYOUT_MAKE) prove-gate
+	signoff run signoff/rtsa_channel_1_6.toml --early $(CI_PLACED_DEF) -j $(CI_LAYOUT_CORES) \
+	  --out $(CI_OUT)/rtsa_channel_1_6.early
+	$(CI_LAYOUT_MAKE) synth-top-1.6
+	signoff run signoff/rtsa_top_1_6.toml --early $(R16_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_6.early
+	$(CI_LAYOUT_MAKE) check-drift-loss-1.6
+	$(CI_LAYOUT_MAKE) prove-gate-1.6
 	$(CI_LAYOUT_MAKE) checks-bad
 
 # ------------------------------------------------------------------------------
@@ -82,10 +82,10 @@ check-floorplan-channel:
 	$(FLOORPLAN_CHECK) --level rtsa_channel --def $(CHANNEL_PLACED_DEF) \
 	  --config $(CHANNEL_CONFIG) --netlist $(CHANNEL_NETLIST)
 
-# The patched partition as CI places it (ci-place-channel)
+# The 1.6 partition as CI places it (ci-place-channel)
 ci-check-floorplan-channel:
 	$(FLOORPLAN_CHECK) --level rtsa_channel --def $(CI_PLACED_DEF) \
-	  --config $(R14_CH_CONFIG) --netlist $(ECO_CHANNEL_NETLIST)
+	  --config $(R16_CH_CONFIG) --netlist $(R16_CHANNEL_NETLIST)
 
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) --level rtsa_top --def $(TOP_PLACED_DEF) \

@@ -66,13 +66,15 @@ check-dead-cells-bad:
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
-# build/handoff gets release 1.5, with the chain order of both levels.
+# build/handoff-1.5 gets release 1.5, with the chain order of both levels.
+HANDOFF_1_5 := build/handoff-1.5
+
 .PHONY: handoff-1.5
 handoff-1.5: views-channel-1.4 handoff-sdc-channel-1.4 views-top-1.5 handoff-sdc-top-1.5
-	$(call gather,$(HANDOFF),$(R14_CH_VIEWS),$(R14_CH_SDC_OUT),$(R14_CH_RESULTS)/6_final.v,\
+	$(call gather,$(HANDOFF_1_5),$(R14_CH_VIEWS),$(R14_CH_SDC_OUT),$(R14_CH_RESULTS)/6_final.v,\
 	  $(R15_FINAL_RESULTS),$(R15_TOP_OWN_VIEWS),$(R15_TOP_SDC_OUT),$(R14_TOP_SDC))
-	cp $(R14_CH_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_channel/rtsa_channel.scan_chains.txt
-	cp $(R15_TOP_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_top/rtsa_top.scan_chains.txt
+	cp $(R14_CH_REPORTS)/4_scan_chains.rpt $(HANDOFF_1_5)/rtsa_channel/rtsa_channel.scan_chains.txt
+	cp $(R15_TOP_REPORTS)/4_scan_chains.rpt $(HANDOFF_1_5)/rtsa_top/rtsa_top.scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -1,0 +1,95 @@
+# ==============================================================================
+# release_1_6.mk : hand-off, checks and sign-off of release 1.6
+# ==============================================================================
+# Included after release_1_6.mk of tools/ and release_1_5.mk. Release 1.6
+# ships the partition and the top laid out again from the 1.6 RTL
+# (build/channel_1_6, build/top_1_6).
+
+# ------------------------------------------------------------------------------
+# Project checks on the release 1.6 layouts
+# ------------------------------------------------------------------------------
+# Hold buffers are held to the aims of release 1.5: at the top 1.02% in all,
+# 0.09% on scan links and 0.69% on partition inputs, in the partition 1.0%
+# in all and 0.3% on scan links.
+R16_CHECKS = CHANNEL_FINAL_NETLIST=$(R16_CH_RESULTS)/6_final.v \
+  CHANNEL_FINAL_DEF=$(R16_CH_RESULTS)/6_final.def CHANNEL_FINAL_SPEF=$(R16_CH_RESULTS)/6_final.spef \
+  TOP_FINAL_NETLIST=$(R16_FINAL_RESULTS)/6_final.v TOP_FINAL_DEF=$(R16_FINAL_RESULTS)/6_final.def \
+  TOP_FINAL_SPEF=$(R16_FINAL_RESULTS)/6_final.spef TOP_OWN_VIEWS=$(R16_TOP_OWN_VIEWS) \
+  TOP_SDC=$(R16_FUNC_SDC) TOP_FUNC_SDC=$(R16_FUNC_SDC) TOP_SHIFT_SDC=$(R16_SHIFT_SDC) \
+  RESET_RTL="$(wildcard tb/models/*.sv) $(R16_TOP_RTL)" CHECKS_OUT=build/own_checks_1_6 \
+  TOP_OWN_CHAIN_FLOPS=$(R16_TOP_CHAIN_FLOPS) \
+  HOLD_CHANNEL_BUDGETS="--budget 1.0 --class-budget scan=0.3" \
+  HOLD_TOP_BUDGETS="--budget 1.02 --class-budget scan=0.09 --class-budget partition=0.69"
+
+R16_SHIFT_PROOF = SHIFT_PROOF_CHANNEL_NETLIST=$(R16_CH_RESULTS)/6_final.v \
+  SHIFT_PROOF_TOP_NETLIST=$(R16_FINAL_RESULTS)/6_final.v
+
+# The floorplan rules on the placed 1.6 top, the top's cells without loads,
+# the shift-mode exceptions proved on both final netlists and their failing
+# cases, the partition's proof and its failing case, the drift run and the
+# gate proof on the 1.6 RTL, and the new checks of the 1.6 testbench failing
+# on the RTL without the 1.6 repairs.
+.PHONY: checks-1.6
+checks-1.6: eco-top-1.6 views-top-1.6 $(R16_FUNC_SDC) $(R16_SHIFT_SDC)
+	@$(MAKE) --no-print-directory checks $(R16_CHECKS); checks=$$?; \
+	$(MAKE) --no-print-directory check-floorplan-top-1.6; floorplan=$$?; \
+	$(MAKE) --no-print-directory check-dead-cells-top-1.6; dead=$$?; \
+	$(MAKE) --no-print-directory prove-shift-exceptions-channel prove-shift-exceptions-top $(R16_SHIFT_PROOF); proof=$$?; \
+	$(MAKE) --no-print-directory prove-shift-exceptions-bad $(R16_SHIFT_PROOF); proof_bad=$$?; \
+	$(MAKE) --no-print-directory equiv-channel-1.6-bad; equiv=$$?; \
+	$(MAKE) --no-print-directory check-drift-loss-1.6; drift=$$?; \
+	$(MAKE) --no-print-directory prove-gate-1.6; gate=$$?; \
+	$(MAKE) --no-print-directory check-repairs-1.6-bad; repairs=$$?; \
+	test $$checks -eq 0 -a $$floorplan -eq 0 -a $$dead -eq 0 -a $$proof -eq 0 -a $$proof_bad -eq 0 \
+	  -a $$equiv -eq 0 -a $$drift -eq 0 -a $$gate -eq 0 -a $$repairs -eq 0
+
+.PHONY: check-floorplan-top-1.6 check-dead-cells-top-1.6
+check-floorplan-top-1.6:
+	$(MAKE) --no-print-directory check-floorplan-top TOP_PLACED_DEF=$(R16_TOP_RESULTS)/3_place.def \
+	  TOP_CONFIG=$(R16_CONFIG) TOP_NETLIST=$(R16_TOP_NETLIST) TOP_CHANNEL_VIEWS=$(R16_TOP_VIEWS)
+
+check-dead-cells-top-1.6:
+	@mkdir -p build/own_checks_1_6
+	$(DEAD_CHECK) --level rtsa_top --netlist $(R16_FINAL_RESULTS)/6_final.v \
+	  --module $(R16_CH_RESULTS)/6_final.v --report build/own_checks_1_6/dead_cells_top.rpt
+
+# ------------------------------------------------------------------------------
+# The 1.6 RTL's long run and gate proof
+# ------------------------------------------------------------------------------
+# The drift run and the gate proof of release 1.3, on the 1.6 sources.
+.PHONY: check-drift-loss-1.6 prove-gate-1.6
+check-drift-loss-1.6: ECO_SOURCE := $(R16_SOURCE)
+check-drift-loss-1.6: source-1.6
+	@$(call long_run,pass,drift_loss_1_6,$(R16_SOURCE),$(DRIFT_LOSS_ARGS))
+
+prove-gate-1.6: source-1.6
+	@$(MAKE) --no-print-directory prove-gate GATE_PATCHED=$(R16_SOURCE)/rtl/top/gate.sv
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+# build/handoff gets release 1.6, with the chain order of both levels.
+.PHONY: handoff-1.6
+handoff-1.6: views-channel-1.6 handoff-sdc-channel-1.6 views-top-1.6 handoff-sdc-top-1.6
+	$(call gather,$(HANDOFF),$(R16_CH_VIEWS),$(R16_CH_SDC_OUT),$(R16_CH_RESULTS)/6_final.v,\
+	  $(R16_FINAL_RESULTS),$(R16_TOP_OWN_VIEWS),$(R16_TOP_SDC_OUT),$(R16_FUNC_SDC))
+	cp $(R16_CH_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_channel/rtsa_channel.scan_chains.txt
+	cp $(R16_TOP_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_top/rtsa_top.scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The routed 1.6 top and its clk_core tree coloured by arrival at SS on the
+# extracted wires, and the routed 1.6 partition.
+.PHONY: pictures-1.6
+pictures-1.6: eco-top-1.6 picture-channel-1.6
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TOP_DEF=$(R16_FINAL_RESULTS)/6_final.def \
+	  CHANNEL_LEF=$(R16_TOP_VIEWS)/rtsa_channel.lef PICTURE=$(abspath $(R16_TOP))/routed.png \
+	  $(PICTURE_TOOL) -gui -exit -no_splash flow/scripts/top_picture.tcl > $(R16_TOP)/picture.log 2>&1
+	$(MAKE) --no-print-directory clock-sinks-top-1.6
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TOP_DEF=$(R16_FINAL_RESULTS)/6_final.def \
+	  CHANNEL_LEF=$(R16_TOP_VIEWS)/rtsa_channel.lef SINKS_TABLE=$(R16_TOP)/sinks/final_SS.tsv \
+	  PICTURE=$(abspath $(R16_TOP))/clock_tree.png \
+	  $(PICTURE_TOOL) -gui -exit -no_splash flow/scripts/top_clock_picture.tcl > $(R16_TOP)/clock_picture.log 2>&1 \
+	  || { tail -5 $(R16_TOP)/clock_picture.log; false; }
+	@grep -h "^clock picture" $(R16_TOP)/clock_picture.log
