@@ -53,9 +53,11 @@ set shift_inputs [get_ports {smp*_iq[*] smp*_valid ssb_data[*] ssb_valid \
                              cfg_req cfg_we cfg_addr[*] cfg_wdata[*] axis_tready scan_in[*]}]
 set shift_outputs [get_ports {ssb_ready cfg_ack cfg_rdata[*] axis_aclk \
                               axis_tdata[*] axis_tvalid axis_tlast scan_out[*]}]
-# The tester holds its inputs and expects the outputs for 500 ps around the
-# scan_clk edge. The scan_clk trees differ by up to 300 ps, since each
-# functional tree keeps its own insertion in shift.
+# The tester drives its inputs from 500 ps to 1 ns after the scan_clk edge
+# and takes the outputs 1 ns before the next. An output's minimum of 500 ps
+# lets it change from 500 ps before the edge, which the functional outputs
+# need: their trees differ by up to 300 ps in shift, since each keeps its own
+# insertion. rtsa_top.shift_1_6.sdc holds the chain ends after the edge.
 set shift_clock [at_mean_arrival scan_clk]
 set_input_delay  {*}$shift_clock -max 1000 $shift_inputs
 set_input_delay  {*}$shift_clock -min  500 $shift_inputs

@@ -255,8 +255,11 @@ def write_bench(out, module, chains, clocks, pattern_length, seed):
         "  initial begin",
         f"    for (int slot = 0; slot < {count}; slot++) seen[slot] = \"\";",
         "    scan_in_wire = '0;",
+        "    // Each chain end is read 1 ns after the falling edge, once the latch",
+        "    // that retimes it has opened.",
         "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
         "      @(negedge scan_clock);",
+        "      #1;",
     ]
     for slot, chain in enumerate(chains):
         lines.append(f"      seen[{slot}] = {{seen[{slot}], $sformatf(\"%b\", scan_out_wire[{chain.index}])}};")
