@@ -13,10 +13,10 @@ LONG_RUNS := build/long_runs
 # the bench's clock period, as the sign-off command appends it
 DRIFT_LOSS_ARGS := +test=drift_loss +timeout_us=10000 +max_errors=12 +period_ns=1.0
 
-# $(call long_run,pass|fail,NAME,RTL_ROOT,PLUSARGS)
+# $(call long_run,pass|fail,NAME,RTL_ROOT,PLUSARGS[,TESTBENCH])
 define long_run
 SIMULATE="$(SIM_FOUR_STATE) --timescale 1ns/1ps" \
-  scripts/long_run.sh $1 $2 $(LONG_RUNS)/$2 $3 $(ECO_SOURCE)/tb/rtsa_tb.sv $4
+  scripts/long_run.sh $1 $2 $(LONG_RUNS)/$2 $3 $(or $5,$(ECO_SOURCE)/tb/rtsa_tb.sv) $4
 endef
 
 # ------------------------------------------------------------------------------
