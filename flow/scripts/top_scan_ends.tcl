@@ -14,7 +14,7 @@ set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 # of its last element. A partition chain's last flop lies inside the
 # partition, so its latch takes the clock net of the nearest top register on
 # clk_core, whose leaves meet the partitions' registers (section 12.4).
-proc launching_element {net} {
+proc launching_pin {net} {
   for {set step 0} {$step < 16} {incr step} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -26,9 +26,8 @@ proc launching_element {net} {
       return ""
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master]} {
-      return $inst
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $driver
     }
     set net [[$inst findITerm A] getNet]
   }
@@ -60,7 +59,9 @@ proc nearest_register {registers x y} {
 # Latches
 # ------------------------------------------------------------------------------
 # Each port keeps the buffer that drives it, and the latch goes before that
-# buffer, where it is placed.
+# buffer. It is placed beside the chain's last element, or the partition's
+# pin, so that the chain end reaches it before it opens and the long wire
+# to the port, if any, follows it.
 set ends {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
@@ -75,15 +76,19 @@ foreach bterm [$block getBTerms] {
   }
   set buffer_input [$port_buffer findITerm A]
   set end_net [$buffer_input getNet]
-  set element [launching_element $end_net]
-  if {$element eq ""} {
+  set launch [launching_pin $end_net]
+  if {$launch eq ""} {
     error "scan ends: no chain element drives [$bterm getName]"
   }
+  set element [$launch getInst]
 
-  lassign [$port_buffer getLocation] x y
   if {[[$element getMaster] getType] eq "BLOCK"} {
+    set pin [$launch getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set clock_source [nearest_register $core_registers $x $y]
   } else {
+    lassign [$element getLocation] x y
     set clock_source $element
   }
   set clock_net [[$clock_source findITerm CLK] getNet]
