@@ -17,9 +17,15 @@ R16_CHECKS = CHANNEL_FINAL_NETLIST=$(R16_CH_RESULTS)/6_final.v \
   TOP_FINAL_SPEF=$(R16_FINAL_RESULTS)/6_final.spef TOP_OWN_VIEWS=$(R16_TOP_OWN_VIEWS) \
   TOP_SDC=$(R16_FUNC_SDC) TOP_FUNC_SDC=$(R16_FUNC_SDC) TOP_SHIFT_SDC=$(R16_SHIFT_SDC) \
   RESET_RTL="$(wildcard tb/models/*.sv) $(R16_TOP_RTL)" CHECKS_OUT=build/own_checks_1_6 \
-  TOP_OWN_CHAIN_FLOPS=$(R16_TOP_CHAIN_FLOPS) \
+  CHANNEL_CHAIN_FLOPS=$(R16_CHANNEL_CHAIN_FLOPS) TOP_OWN_CHAIN_FLOPS=$(R16_TOP_CHAIN_FLOPS) \
   HOLD_CHANNEL_BUDGETS="--budget 1.0 --class-budget scan=0.3" \
   HOLD_TOP_BUDGETS="--budget 1.02 --class-budget scan=0.09 --class-budget partition=0.69"
+
+# The chains' flops, latches aside (specification section 11). The 1.6
+# partition has 40 flops more than release 1.4's, and the top the 5,398 of
+# release 1.5.
+R16_CHANNEL_CHAIN_FLOPS := 1266,1266,1266,1265
+R16_TOP_CHAIN_FLOPS     := 1350,1350,1350,1348
 
 R16_SHIFT_PROOF = SHIFT_PROOF_CHANNEL_NETLIST=$(R16_CH_RESULTS)/6_final.v \
   SHIFT_PROOF_TOP_NETLIST=$(R16_FINAL_RESULTS)/6_final.v
@@ -58,9 +64,37 @@ check-dead-cells-top-1.6:
 # ------------------------------------------------------------------------------
 # The drift run and the gate proof of release 1.3, on the 1.6 sources.
 .PHONY: check-drift-loss-1.6 prove-gate-1.6
-check-drift-loss-1.6: ECO_SOURCE := $(R16_SOURCE)
 check-drift-loss-1.6: source-1.6
-	@$(call long_run,pass,drift_loss_1_6,$(R16_SOURCE),$(DRIFT_LOSS_ARGS))
+	@$(call long_run,pass,drift_loss_1_6,$(R16_SOURCE),$(DRIFT_LOSS_ARGS),$(R16_SOURCE)/tb/rtsa_tb.sv)
+
+# ------------------------------------------------------------------------------
+# The repairs' failing case
+# ------------------------------------------------------------------------------
+# The four runs that hold the 1.6 testbench's new checks, on the RTL of
+# release 1.5 (the patches of eco/ alone), must each fail on the rule that
+# its repair mends: a read acknowledged with data that a reset cleared
+# (resets), a message after a sample reset whose windows are never placed
+# (sample_reset), a window left unopened after a re-placement (ssb_start)
+# and the last of a burst of start counts placed late (races).
+R16_TESTBENCH := $(R16_SOURCE)/tb/rtsa_tb.sv
+
+.PHONY: check-repairs-1.6-bad
+check-repairs-1.6-bad: source-1.6 eco-source
+	@failed=""; \
+	EXPECT_LINE='section 3\.1: .*cfg_rdata 00000000' \
+	  $(call long_run,fail,repairs_resets,$(ECO_SOURCE),+test=resets +seed=11 +period_ns=1.0,$(R16_TESTBENCH)) \
+	  || failed="$$failed resets"; \
+	EXPECT_LINE='section 6: .*STATUS\.placed is 0' \
+	  $(call long_run,fail,repairs_sample_reset,$(ECO_SOURCE),+test=sample_reset +seed=13 +period_ns=1.0,$(R16_TESTBENCH)) \
+	  || failed="$$failed sample_reset"; \
+	EXPECT_LINE='section 3\.8: .*breaks neither overrun rule' \
+	  $(call long_run,fail,repairs_ssb_start,$(ECO_SOURCE),+test=ssb_start +case=ssb_start +period_ns=1.0,$(R16_TESTBENCH)) \
+	  || failed="$$failed ssb_start"; \
+	EXPECT_LINE='section 3\.3: .*was not opened' \
+	  $(call long_run,fail,repairs_races,$(ECO_SOURCE),+test=races +seed=17 +period_ns=1.0,$(R16_TESTBENCH)) \
+	  || failed="$$failed races"; \
+	if [ -n "$$failed" ]; then echo "repairs' failing case: not failed as it must:$$failed"; exit 1; fi; \
+	echo "the 1.6 checks fail on the release 1.5 RTL, each on its rule"
 
 prove-gate-1.6: source-1.6
 	@$(MAKE) --no-print-directory prove-gate GATE_PATCHED=$(R16_SOURCE)/rtl/top/gate.sv
@@ -93,3 +127,21 @@ pictures-1.6: eco-top-1.6 picture-channel-1.6
 	  $(PICTURE_TOOL) -gui -exit -no_splash flow/scripts/top_clock_picture.tcl > $(R16_TOP)/clock_picture.log 2>&1 \
 	  || { tail -5 $(R16_TOP)/clock_picture.log; false; }
 	@grep -h "^clock picture" $(R16_TOP)/clock_picture.log
+
+# ------------------------------------------------------------------------------
+# Shift-mode outputs
+# ------------------------------------------------------------------------------
+# How long each group of the 1.6 top's outputs holds after the scan_clk edge,
+# at each corner, on the layout tool's extraction of the final top.
+.PHONY: shift-outputs-top-1.6
+shift-outputs-top-1.6: eco-top-1.6 $(R16_SHIFT_SDC)
+	@mkdir -p build/own_checks_1_6
+	@for corner in SS TT FF; do \
+	  SHIFT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) CHANNEL_VIEWS=$(R16_TOP_VIEWS) \
+	  TOP_DB=$(R16_FINAL_RESULTS)/6_final.odb SHIFT_SDC=$(R16_SHIFT_SDC) \
+	  SHIFT_REPORT=build/own_checks_1_6/shift_outputs_$$corner.rpt \
+	    $(LAYOUT) -threads $(THREADS) -exit flow/scripts/top_shift_outputs.tcl \
+	    > build/own_checks_1_6/shift_outputs_$$corner.log 2>&1 \
+	    || { tail -5 build/own_checks_1_6/shift_outputs_$$corner.log; exit 1; }; \
+	  cat build/own_checks_1_6/shift_outputs_$$corner.rpt; \
+	done

@@ -56,7 +56,8 @@ echo "$name: $verdict ($seconds s wall, exit $status), log $log"
 # A run passes when its last line is BENCH PASS, no line reports an error
 # and the simulator exits 0. A run that must fail has to end on the
 # testbench's own verdict after failed checks, not on the watchdog, a crash
-# or a build error.
+# or a build error. A failed check is an ERROR at line of the testbench, or
+# the simulator's ERROR line of an assertion that cites a rule.
 if [ "$expect" = pass ]; then
   if [ "$verdict" = "BENCH PASS" ] && [ $status -eq 0 ] && ! grep -q -E '^ERROR|BENCH FAIL' "$log"; then
     exit 0
@@ -64,9 +65,10 @@ if [ "$expect" = pass ]; then
   grep -m 10 -E '^ERROR|^%Error|error:' "$log"
   exit 1
 fi
-if [[ "$verdict" == "BENCH FAIL"* ]] && grep -q '^ERROR at ' "$log" && ! grep -q 'watchdog expired' "$log" \
-   && grep -q -E "^ERROR at .*${EXPECT_LINE:-}" "$log"; then
-  grep '^ERROR at ' "$log"
+failed_check='^ERROR( at |: )'
+if [[ "$verdict" == "BENCH FAIL"* ]] && grep -q -E "$failed_check" "$log" && ! grep -q 'watchdog expired' "$log" \
+   && grep -q -E "${failed_check}.*${EXPECT_LINE:-}" "$log"; then
+  grep -E "$failed_check" "$log"
   echo "$name: failed as it must"
   exit 0
 fi
