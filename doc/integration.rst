@@ -348,23 +348,26 @@ through the root muxes, every scan flop takes SI and every clock gate is open,
 and the resets cannot hold a synchronizer in reset. The chains, as traced
 through the routed layouts, are given in the following table.
 
-===================  ==============================  ===========  ==============
-top scan port        chain                           flops        lockup latches
-===================  ==============================  ===========  ==============
-scan_in/out[4N]      u_chan N, chain 0               1,256        2
-scan_in/out[4N+1]    u_chan N, chain 1               1,256        0
-scan_in/out[4N+2]    u_chan N, chain 2               1,256        0
-scan_in/out[4N+3]    u_chan N, chain 3               1,255        0
-scan_in/out[16..18]  top, chains 16 to 18            1,350 each   0
-scan_in/out[19]      top, chain 19                   1,348        2
-===================  ==============================  ===========  ==============
+===================  ==============================  ===========  ==============  ==========
+top scan port        chain                           flops        lockup latches  end latch
+===================  ==============================  ===========  ==============  ==========
+scan_in/out[4N]      u_chan N, chain 0               1,266        2               1, top
+scan_in/out[4N+1]    u_chan N, chain 1               1,266        0               1, top
+scan_in/out[4N+2]    u_chan N, chain 2               1,266        0               1, top
+scan_in/out[4N+3]    u_chan N, chain 3               1,265        0               1, top
+scan_in/out[16..18]  top, chains 16 to 18            1,350 each   0               1
+scan_in/out[19]      top, chain 19                   1,348        2               1
+===================  ==============================  ===========  ==============  ==========
 
 The longest chain is 1,350 flops (release 1.2 on). A DLLx1 lockup latch on the launching tree
 is placed wherever a chain passes from one clock tree to another. Chain 0 of
 each partition carries the clk_smp flops in the middle of its clk_core run,
 and chain 19 passes from clk_core to clk_cfg and then to clk_fab. Each
 partition chain runs from the top's pin to the partition's pin through
-buffers only, so no lockup latch stands at a partition boundary.
+buffers only, so no lockup latch stands at a partition boundary. From
+release 1.6 every chain ends on a DLLx1 latch (scan_lockup_end_N) ahead of
+the buffer of its scan_out port, which is open while its clock is low, so
+each chain end changes half a scan_clk period after the edge.
 
 The tester's budgets are those of the shift constraints. Every timed port
 (the sample, SSB, register and AXI4-Stream ports, axis_aclk and the chain
@@ -373,15 +376,21 @@ table gives. The setup uncertainty of scan_clk is 300 ps, because the
 functional trees keep their own insertion in shift and differ by up to
 300 ps.
 
-============  ====================  ====================
-direction     min (ns)              max (ns)
-============  ====================  ====================
-input         0.5                   1.0
-output        0.5                   1.0
-============  ====================  ====================
+==================  ====================  ====================
+ports               min (ns)              max (ns)
+==================  ====================  ====================
+inputs              0.5                   1.0
+scan_out            -0.5                  1.0
+other outputs       0.5                   1.0
+==================  ====================  ====================
 
-The tester thus holds its inputs, and expects the outputs held, for 500 ps
-around the scan_clk edge. The resets keep their 1 ns bound in shift, since
+The tester thus drives its inputs from 500 ps to 1 ns after the scan_clk
+edge and takes the outputs 1 ns before the next edge. It can expect each
+chain end held for 500 ps after the edge, since the chain ends change half a
+period after it. The functional outputs carry no test data in shift and are
+not held: they can change from 500 ps before the edge (the register port's
+from about 240 ps before it at FF), because their trees keep their own
+insertion in shift, and the tester must not take them. The resets keep their 1 ns bound in shift, since
 the sample resets still reach the partitions' rst_smp_n pins. Inside the top
 the partition's ports keep 0 / 0.4 ns on scan_clk, and three groups of
 crossing hold checks are dropped in shift, as the Crosswind-RTSA

@@ -185,6 +185,16 @@ windows from the next one not yet open. Each placement, from a start count or
 when CTRL.run rises, clears the lock, and a start count that arrives while
 CTRL.run = 0 is placed when CTRL.run rises (specification, section 4.4).
 
+A start count that reaches the partition after its clk_core copy of rst_smp_n
+has been released, but before the sample path has left reset, is kept and
+placed when the sample path leaves reset, or when CTRL.run rises if it is 0
+then. A start count that arrives while the core reset or that copy of
+rst_smp_n is asserted, or that arrived before either reset began, is cleared.
+The top accepts SSB messages from the release of its own copy of rst_smpN_n,
+at most one clk_core cycle before the partition's, and its start pulse reaches
+the partition two cycles after the message, so the windows of every accepted
+message are placed.
+
 A window that starts fewer than 768 samples after the start of an opened
 window that has not yet closed is not opened (Crosswind-RTSA specification,
 section 3.8). STATUS.overrun is set, no sym_valid is sent, and the window gets
@@ -387,6 +397,16 @@ until the next placement. TRACK applies from the next correction decision.
 When the partition's CTRL.run falls, open windows finish. When it rises, the
 windows are placed again from the last start count.
 
+A placement uses N and T as they stand in the clk_core cycle in which the
+partition sees start_valid, or sees CTRL.run rise, and a new start count
+restarts a placement still in progress. N is COUNT in the cycle of the
+start_valid pulse at the partition's pins, COUNT one cycle before the reg_ack
+of the CTRL write for a placement when CTRL.run rises, and 0 for a start count
+kept through a sample reset (section 6). A WINDOW write whose reg_ack rises
+two or more clk_core cycles before that pulse sets the T of the placement, and
+one whose reg_ack rises two or more cycles after it does not. Within one cycle
+either way the order is free.
+
 12.6 Readout command
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -413,10 +433,16 @@ specification, section 10.
 ===========================  ==================  =================================================================
 crossing                     reset               outcome
 ===========================  ==================  =================================================================
-cfg handshake                rst_core_n or       Both sides are cleared and cfg_ack is low. A write caught in the
-                             rst_cfg_n           transfer may or may not have been made and a read is lost, so the
-                                                 host repeats the access. A cfg_req held high through the reset is
-                                                 served once, as a new request, after the reset.
+cfg handshake                rst_core_n or       Both sides are cleared, and cfg_ack is low from three clk_cfg
+                             rst_cfg_n           cycles after the pin falls. Until then cfg_ack can still rise for
+                                                 an access that clk_core completed before its own reset, and it
+                                                 then carries that access's read data, so the access is done.
+                                                 Otherwise a write caught in the transfer may or may not have been
+                                                 made and a read is lost, so the host repeats the access. A cfg_req
+                                                 held high through rst_cfg_n, or one not yet acknowledged, is
+                                                 served once, as a new request, when the clk_cfg side leaves reset.
+                                                 After rst_core_n alone an acknowledged request is taken again only
+                                                 once cfg_req has fallen.
 pending reg\_ access         rst_cfg_n alone     The partition completes the access. The top waits for reg_ack,
                                                  drops reg_req, waits for reg_ack low and discards the reply. Only
                                                  then is the next cfg request taken.

@@ -236,10 +236,12 @@ Such a window sends no sym_valid and gets no gate decision, transform or RB
 powers, so the grid entries of its symbol are left as they are. It is not
 counted in WINDOWS, the half does not alternate, and the tracker coasts
 (p_{k+2} = p_k + Delta(s_k)). A window of the first kind still counts its
-samples in a capture slot until it would have closed. One of the second kind
-takes no slot, so the next window finds one free, and it reports to the
-tracker at once as a coast. The spacing keeps every transform from waiting for
-the one before it (section 13.6).
+samples in a capture slot until it would have closed, and then reports to the
+tracker as a coast. If a new placement withdraws its successor first, it gives
+up its slot at once and sends no report, so it is not judged and STATUS[15:8]
+keeps its value. One of the second kind takes no slot, so the next window
+finds one free, and it reports to the tracker at once as a coast. The spacing
+keeps every transform from waiting for the one before it (section 13.6).
 
 Two cases place windows less than 768 samples apart. A start count can place
 the first window of a new placement anywhere after the open one (section 3.3),
@@ -686,7 +688,8 @@ clock by clock, so that a chain changes clock tree as seldom as possible, and
 a lockup latch (DLLx1) is placed at every link between two trees. Chain 0 of
 each partition and the top's chain 19 each change tree and hold two lockup
 latches. No chain crosses a partition boundary between two flops, since the
-partition chains run straight to the die ports. A partition has 4
+partition chains run straight to the die ports, through one latch at the top
+from release 1.6 (below). A partition has 4
 chains on scan_in[3:0] and scan_out[3:0]. The top has 4 chains of its own and
 brings the 16 partition chains to its ports, as shown below.
 
@@ -709,14 +712,15 @@ each linked into the chain of a flop that feeds it, right after that flop.
 Release 1.2 lays the top out again from the 1.1 netlist, whose 5,398 flops
 the stitch deals out in four chains of at most 1,350. Release 1.4 lays the
 partition out again from the same netlist, and its chains keep their
-lengths.
+lengths. The 1.6 RTL adds 40 flops to the partition, which hold the
+operands of a placement (section 3.3), and none to the top.
 
-==================  ==============================  ==============================  ==============================
-chain               release 1.0                     release 1.1                     release 1.2
-==================  ==============================  ==============================  ==============================
-partition, 0 to 3   1,256  1,256  1,256  1,255      1,256  1,256  1,256  1,255      as release 1.1
-top, 16 to 19       1,349  1,349  1,349  1,347      1,349  1,349  1,350  1,350      1,350  1,350  1,350  1,348
-==================  ==============================  ==============================  ==============================
+==================  ==============================  ==============================  ==============================  ==============================
+chain               release 1.0                     release 1.1                     release 1.2                     release 1.6
+==================  ==============================  ==============================  ==============================  ==============================
+partition, 0 to 3   1,256  1,256  1,256  1,255      1,256  1,256  1,256  1,255      as release 1.1                  1,266  1,266  1,266  1,265
+top, 16 to 19       1,349  1,349  1,349  1,347      1,349  1,349  1,350  1,350      1,350  1,350  1,350  1,348      as release 1.2
+==================  ==============================  ==============================  ==============================  ==============================
 
 Order along the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -818,6 +822,33 @@ Of the 81 links between branches, 43 launch earlier than they capture at
 the fast corner, by up to 8.5 ps before repair. Their median length is
 4.8 um and the longest is 141.2 um. The chain lengths and the two lockup
 latches of chain 19 are those of release 1.2.
+
+Chain ends
+~~~~~~~~~~
+
+In shift the tester takes each chain end on scan_clk and expects it held for
+500 ps after the edge (integration notes, section 9). A flop's output changes
+just after its clock edge, so from release 1.6 every chain end passes a DLLx1
+latch, scan_lockup_end_N, ahead of the buffer of its scan_out port. The latch
+is open while its clock is low, so the port changes half a scan_clk period
+after the edge. A top chain's latch takes the clock net of the chain's last
+element. A partition chain's last flop lies inside the partition, so its latch
+takes the clock net of the nearest top register on clk_core, whose leaves the
+tree brings to the partitions' latest registers (section 12.4). Each latch is
+placed beside the chain's last element, or the partition's pin, so that the
+chain end reaches it before it opens and the long wire to the port follows it.
+The layout adds the latches after the chains are ordered along the tree and
+before any hold repair, and adds each of the top's chains' latch to
+rtsa_top.scan_chains.txt. In functional mode the latch passes the chain end
+after the falling edge of clk_core, within the chain ends' 0.1 ns budget.
+
+Inside the partition a chain ends on whichever flop the stitch reached last,
+and placement may leave the port buffer anywhere between that flop and the
+pin. From release 1.6 each chain end's port buffer is moved beside its pin
+after the placement's repair, and the wire from the flop is repaired on its
+input side, so that the partition drives the top's wires from its edge. In the
+first 1.6 layout one buffer stood 124 um inside, and the top read 299 ps of
+slew at SS on that pin.
 
 ----------------------------
 12 Floorplan and clocking
