@@ -19,21 +19,22 @@ The block is built in ASAP7 at 1.0 GHz. A chip holds one top level
 (rtsa_top), which contains four copies (u_chan0 to u_chan3) of the hardened
 channel partition (rtsa_channel).
 
-The hand-off folder holds release 1.5 (Crosswind-RTSA releases, section
-1): the partition of release 1.4, and the top laid out again against it
-with a new clock tree. The outlines, pins, pin shapes and ports of both
-levels are those of release 1.0, so a floorplan built on the 1.0 abstracts
-takes the 1.5 views unchanged. The partition's views are those of release
-1.4. The top's GDS, abstract, timing views, SPEF and netlist are new. The
-chains of both levels follow their built clock trees, and flops have moved
-between the chains of each run, so test programs must take the order from
-rtsa_channel.scan_chains.txt (chains 0 to 3 of each copy, as in release
-1.4) and rtsa_top.scan_chains.txt (chains 16 to 19, new in release 1.5),
-which also give the polarity of the bit at each element (specification
-section 11). The top's functional SDC bounds the path from clk_cfg to
-clk_fab and drops its hold check (specification 13.3), as in release 1.4.
-``make handoff-1.4``, ``make handoff-1.3``, ``make handoff-1.1`` and
-``make handoff-1.0`` still build the earlier folders.
+The hand-off folder holds release 1.6 (Crosswind-RTSA releases, section 1):
+both levels laid out again from the 1.6 RTL, which mends four functional
+faults at resets and placements. The outlines, pins, pin shapes and ports of
+both levels are those of release 1.0, so a floorplan built on the 1.0
+abstracts takes the 1.6 views unchanged. Every view of both levels is new.
+The chains of both levels follow their built clock trees, and flops have
+moved between the chains of each run, so test programs must take the order
+from rtsa_channel.scan_chains.txt (chains 0 to 3 of each copy) and
+rtsa_top.scan_chains.txt (chains 16 to 19), which also give the polarity of
+the bit at each element (specification section 11). The partition's chains
+are 10 flops longer than in release 1.5, and every chain now ends on a
+retiming latch at the top (section 9). The top's functional SDC bounds the
+path from clk_cfg to clk_fab and drops its hold check (specification 13.3),
+as in release 1.4. ``make handoff-1.5``, ``make handoff-1.4``, ``make
+handoff-1.3``, ``make handoff-1.1`` and ``make handoff-1.0`` still build the
+earlier folders.
 
 --------------------------
 2 Outline and orientation

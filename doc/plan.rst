@@ -847,8 +847,8 @@ and placement may leave the port buffer anywhere between that flop and the
 pin. From release 1.6 each chain end's port buffer is moved beside its pin
 after the placement's repair, and the wire from the flop is repaired on its
 input side, so that the partition drives the top's wires from its edge. In the
-first 1.6 layout one buffer stood 124 um inside, and the top read 299 ps of
-slew at SS on that pin.
+first 1.6 layout one buffer stood 124 um from its pin after placement, and the
+top read 299 ps of slew at SS on that pin.
 
 ----------------------------
 12 Floorplan and clocking
@@ -1556,15 +1556,24 @@ fullscale,          model cases, full-scale tones, loaded and empty RBs,
 dynamic_range       saturation
 ssb_start, tdd_gap  model cases, start near a period boundary, silent windows;
                     in ssb_start then start counts that place a window 100 to
-                    768 samples behind an open one (section 14.2)
+                    768 samples behind an open one (section 14.2), and a
+                    window on a free half after one left unopened by a
+                    re-placement (section 3.8)
 resets              each reset alone and all together at minimum length, scan
                     shift, rst_cfg_n with a twiddle read pending; then a
-                    twiddle read that meets a transform start, and a window
-                    not opened after a corrected one (section 14.2)
+                    twiddle read that meets a transform start, a window
+                    not opened after a corrected one (section 14.2), an SSB
+                    message in the first cycles after a core reset, and
+                    register reads and writes cut by either reset, 20 to
+                    100 ns after the request
 readout_reset       core reset during a stalled readout
 grid_init           grid initialization, readout commands, register decode
-sample_reset        a sample link reset in mid-stream
-races               requests that meet (section 14.2)
+sample_reset        a sample link reset in mid-stream, then an SSB message 5
+                    to 33 ns after a sample reset ends, at eight phases of
+                    clk_smp
+races               requests that meet (section 14.2), and bursts of 3 to 9
+                    start counts in consecutive cycles and start counts met
+                    by a WINDOW write (section 3.3)
 ==================  ==========================================================
 
 One more run of the same testbench, drift_loss, is kept out of the bench
@@ -1805,8 +1814,9 @@ scan enable tree                The scan_en and test_mode nets of both
                                 The later repairs hold them constant and do
                                 not see them, so only the sign-off command's
                                 slew check guards them after routing.
-top's group aim                 The top's sink groups aim at a fixed 440 ps
-                                at SS, set from a trial layout, while the
+top's group aim                 The top's sink groups aim at a fixed 441 ps
+                                at SS (440 ps in release 1.5), set from the
+                                partition's latest register, while the
                                 router gives the trunk 215 to 222 ps at the
                                 partition pins between runs. The balance
                                 runs before the SRAM clock buffers are hung,
@@ -1829,6 +1839,30 @@ hold repair padding             The repair on the global routes adds most of
                                 the top's hold buffers for a few ends that
                                 miss its margin (283 buffers for 3 ends in
                                 the trial of the design review).
+held request at a core reset    A host that holds cfg_req through a core
+                                reset after a cfg_ack that rose in the
+                                reset's first clk_cfg cycles is not served
+                                again (section 13 of the interface). The
+                                check that a request without cfg_ack is
+                                served once after the reset passes on the
+                                release 1.5 RTL too, so only the read data
+                                of an acknowledge fail there.
+placement checks                The checks of the 1.6 repairs see a window
+                                open by the gate decision that steps PERIOD,
+                                not by its RB powers, and see a late T by a
+                                change of T that moves the first window below
+                                N + 16, not by the one-sample shift of the
+                                first report. A rise of CTRL.run while the
+                                placer is busy is not driven.
+start count across a reset      The one cycle to spare between the top's and
+                                the partition's copies of rst_smpN_n is
+                                derived with one cycle of uncertainty at each
+                                synchronizer. Zero-delay simulation cannot
+                                show the synchronizers disagree.
+shift-mode outputs              The functional outputs can change from 338 ps
+                                before the scan_clk edge (cfg_rdata at SS,
+                                run r32), so the tester must not take them
+                                in shift.
 ==============================  ==============================================
 
 14.4 Mutants that no input reaches
@@ -1873,9 +1907,12 @@ for event_start                            writes its own start into its
                                            chain's event from its first sample
                                            on, the same value. No event of its
                                            chain waits for the tracker
-                                           meanwhile, except that of a window
-                                           left behind by a placement, which
-                                           places nothing. Release 1.1 adds
+                                           meanwhile, except that of an
+                                           opened window left behind by a
+                                           placement, which places nothing.
+                                           One that is not opened and is
+                                           left behind gives up its slot
+                                           without a report (release 1.6). Release 1.1 adds
                                            the event that a window dropped
                                            by the spacing rule posts at
                                            once, and this case was not

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : Crosswind-RTSA releases 1.5 to 1.0
+.. release.rst : Crosswind-RTSA releases 1.6 to 1.0
 .. ============================================================================
 
 ================================
@@ -7,10 +7,83 @@ Crosswind-RTSA releases
 ================================
 
 -----------------
-1 Release 1.5
+1 Release 1.6
 -----------------
 
 1.1 Contents
+~~~~~~~~~~~~
+
+Release 1.6 mends four functional faults that a simulation of the released
+function found at the ports, and restores the shift-mode hold of the chain
+ends that the integration notes promise. The repairs change the RTL of both
+levels, so both are laid out again, from their floorplans on, from the 1.6
+netlists, with the settings of the 1.4 partition and of the 1.5 top. The
+outlines, ports, pin shapes and pin order of both levels are those of the
+released layouts, which the sign-off command's frozen check confirms against
+the routed 1.1 partition and the routed 1.2 top.
+
+The RTL repairs stand in eco/1.6, applied after the patches of release 1.1,
+and the testbench's new checks in eco/1.6/testbench.patch. The frozen RTL
+and testbench stay as they are.
+
+- A start count that reaches a partition while its sample path is still
+  leaving a sample or core reset is kept and placed when the path has left
+  reset (interface section 6). Before, the windows of an SSB message taken
+  within about 35 ns after a sample reset ended, or 40 ns after a core
+  reset, were never placed.
+- The register port's access and reply words have no reset and change only as
+  their request or acknowledge rises, so cfg_ack never carries data that a
+  reset cleared (interface section 13). Before, a read cut by either reset
+  could be acknowledged with 0000_0000, and a request held through a core
+  reset was then never served.
+- A window that is not opened gives up its capture slot as soon as a new
+  placement withdraws its successor (specification section 3.8). Before, it
+  kept the slot until it would have closed, and the next window of the new
+  placement could find no slot and coast.
+- A placement takes N and T in the cycle in which the start count, or the rise
+  of CTRL.run, is seen, and a new start count restarts the placer (interface
+  section 12.5). Before, a start count that arrived while the placer was
+  busy waited up to about 62 cycles and was placed with the N and T of that
+  later cycle.
+
+Each repair has a check in the testbench's resets, sample_reset, ssb_start
+and races runs, which fails on the release 1.5 RTL (make
+check-repairs-1.6-bad) and passes on the 1.6 RTL, within the twelve runs.
+The partition gains 40 flops, which hold a placement's operands, so its
+chains are 10 flops longer.
+
+In shift every chain end now passes a latch that opens half a scan_clk
+period after the edge, ahead of its port buffer, and the shift constraints
+hold the chain ends for 500 ps after the edge (specification section 11,
+integration notes section 9). The functional outputs carry no test data in
+shift and keep their budget, which lets them change from 500 ps before the
+edge. Inside the partition each chain end's port buffer now stands beside
+its pin, so that the top's ECO stage no longer buffers after a slow
+partition pin (run r32). The top's clk_core groups aim at 441 ps, the 1.6
+partition's latest register less 3 ps.
+
+make and make signoff build release 1.6. Releases 1.0 and 1.1 and the 1.2
+top are built on the way, since the frozen checks and the top's pins read
+their routed layouts. The 1.4 top's ECO and the 1.5 top, which release 1.6
+does not need, are not run by make signoff or CI. make signoff-1.5 and make
+signoff-1.4 build and sign them off, as at commit f22bf29, where they were
+last run (run r31).
+
+1.2 Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+%%FIGURES%%
+
+1.3 Open items
+~~~~~~~~~~~~~~
+
+%%OPEN%%
+
+-----------------
+2 Release 1.5
+-----------------
+
+2.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.5 lays the top out again, from its floorplan on, against the
@@ -58,7 +131,7 @@ The hand-off folder holds the 1.4 partition and the 1.5 top, with both
 levels' chain order. ``make handoff-1.4`` and ``make signoff-1.4`` build
 and sign off release 1.4 in build/handoff-1.4.
 
-1.2 Open items
+2.2 Open items
 ~~~~~~~~~~~~~~
 
 The top's power at the workload is 217.97 mW against release 1.4's
@@ -75,10 +148,10 @@ repair on the global routes pads ends that meet its margin (specification
 14.3, design review section 7).
 
 -----------------
-2 Release 1.4
+3 Release 1.4
 -----------------
 
-2.1 Contents
+3.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.4 lays the channel partition out again, from its floorplan on,
@@ -120,7 +193,7 @@ The hand-off folder holds both 1.4 levels, with the partition's chain order
 (rtsa_channel.scan_chains.txt) beside the top's. ``make handoff-1.3`` and
 ``make signoff-1.3`` are the targets that build and sign off release 1.3.
 
-2.2 Open items
+3.2 Open items
 ~~~~~~~~~~~~~~
 
 The flat clk_smp skew of release 1.3 (4.9 ps) is not held: the 1.4
@@ -133,10 +206,10 @@ partition's margin falls from 18 to 5 ps as section 13.3 derives. The bench
 time is listed with the figure of this release's clean run.
 
 -----------------
-3 Release 1.3
+4 Release 1.3
 -----------------
 
-3.1 Contents
+4.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.3 closes the verification of the released function and restores
@@ -168,7 +241,7 @@ off the supplies until the stage after the clock tree (run r22). The
 released layouts are connected, and CI's placement joins them at the
 stitch.
 
-3.2 Open items
+4.2 Open items
 ~~~~~~~~~~~~~~
 
 The three figures of release 1.2 in signoff/pending (clk_core skew and
@@ -183,10 +256,10 @@ tools/README.rst), and the weaknesses of the testbench are listed in
 specification 14.3.
 
 -----------------
-4 Release 1.2
+5 Release 1.2
 -----------------
 
-4.1 Contents
+5.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.2 lays the top level out again, from its floorplan on, from the
@@ -206,7 +279,7 @@ derive the demand again, and the design review's section 5 lists the
 review of the change. The hand-off gains rtsa_top.scan_chains.txt, the
 order of the top's chains with each element's polarity.
 
-4.2 Figures before and after
+5.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the top's figures of release 1.1 (run r15) and release 1.2
@@ -231,7 +304,7 @@ IR drop                             1.03%               1.03%
 sign-off                            SIGNOFF PASS        SIGNOFF PASS
 ==================================  ==================  ==================
 
-4.3 Open items
+5.3 Open items
 ~~~~~~~~~~~~~~
 
 The skew and insertion of the rebuilt tree and the hold at the partitions'
@@ -244,10 +317,10 @@ the gate's 4-cycle reply without timing valid (E-4), and the equivalence
 checker ends INCONCLUSIVE on the ECO'd partition's final netlist.
 
 -----------------
-5 Release 1.1
+6 Release 1.1
 -----------------
 
-5.1 Contents
+6.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.1 closes two functional faults of release 1.0 that its own
@@ -271,7 +344,7 @@ hold, routes only the changed nets, extracts, repairs once more where the
 extracted wires need it, and writes the database, DEF, netlist, SPEF and
 GDS. The top's ECO times against the ECO'd partition's views.
 
-5.2 Ports and registers
+6.2 Ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No port, pin, pin shape or outline changes at either level, which the
@@ -294,7 +367,7 @@ top registers           four new flops, u_gate.g_channel[c].period_kept, each
                         a scan flop in the top's chain 18 or 19
 ======================  =======================================================
 
-5.3 Items of release 1.0 that it closes
+6.3 Items of release 1.0 that it closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Repeated SSB messages for one channel no longer delay the gate's reply
@@ -308,10 +381,10 @@ every project check passed on those layouts. The README lists what stays
 open.
 
 -----------------
-6 Release 1.0
+7 Release 1.0
 -----------------
 
-6.1 Contents
+7.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.0 is Crosswind-RTSA at full size in ASAP7 at 1.0 GHz: rtsa_top with
@@ -342,7 +415,7 @@ The hand-off folder holds, for each level, the GDS, the LEF, Liberty and SPEF
 at SS, TT and FF, the final netlist, an SDC of each mode and corner that
 reads without the sign-off command's helper, and the hold-buffer report.
 
-6.2 How to rebuild
+7.2 How to rebuild
 ~~~~~~~~~~~~~~~~~~
 
 Each command below runs from a clean checkout of commit dceb363 with build/
@@ -360,7 +433,7 @@ command                result                                                   
                        equivalence, early sign-off, failing cases)
 =====================  ============================================================  ===========
 
-6.3 Open items
+7.3 Open items
 ~~~~~~~~~~~~~~
 
 signoff/pending has no row. The items below stay open in this release.
