@@ -528,3 +528,53 @@ H-11   low       The groups are balanced at SS only. At    Section 13.3 states t
                  49 ps after the top's, which the          the sign-off command times the boundary
                  boundary repair pays for.                 at every corner.
 =====  ========  ========================================  ========================================  ============================
+
+--------------------------------------------
+8 Review of the release 1.6 change
+--------------------------------------------
+
+The change of release 1.6 (the partition's start count kept through the end
+of a sample path reset, a ghost window's slot freed at a re-placement, a
+placement's N and T taken when its start count is seen, the register port's
+words without reset, the chain ends retimed by a latch at the top with
+their shift hold of 500 ps after the edge, and the partition's chain-end
+port buffers beside their pins, specification sections 3.3, 3.8 and 11,
+interface sections 6, 12.5 and 13) was reviewed with only the requirements,
+the documents and the change to hand, on the trial build of run r32. The
+RTL cases were worked by hand against the code: start counts around each
+reset with one cycle of uncertainty at each synchronizer, start counts in
+consecutive cycles and with a rise of CTRL.run, a ghost that starts or ends
+in the placement's own cycle, and the register handshake at the 60 ns
+minimum of either reset. The chain ends were timed in functional mode at
+SS, where the worst scan_out holds +49.7 ps of setup slack and the latches'
+D pins +69.5 ps of setup and +68.3 ps of hold, and read from the project's
+shift reports. No simulation was run in the review, and functional timing
+was read at SS only.
+
+The findings are listed in the following table, each with what was done.
+
+=====  ========  ========================================  ========================================  ============================
+id     severity  failing case                              fix or reason for none                    covered by
+=====  ========  ========================================  ========================================  ============================
+R-1    minor     The chain-end port buffers are moved      The buffers stay within 15 um of their    specification 11, run r32
+                 before the tree, and the chains are       pins, against 131 um before, and the top
+                 ordered again after it, so every chain    reads 19 to 88 ps of slew on the pins.
+                 ends on another flop in the final         Section 11 now says that the order and
+                 partition and the later repairs move      the later repairs move them.
+                 the buffers, one to 15 um from its pin
+                 in x, while section 11 said each stood
+                 beside its pin.
+R-2    minor     The integration notes gave the register   The notes give about 340 ps at SS, the    integration notes 9,
+                 port's outputs in shift as changing       worst corner.                             make shift-outputs-top-1.6
+                 from about 240 ps before the edge at FF;
+                 the report reads up to 338 ps at SS.
+R-3    minor     The 16 end latches of the partition       The hand-off adds                         integration notes 9, README
+                 chains stand in no chain file of the      rtsa_top.scan_ends.txt, with every
+                 hand-off.                                 chain's end latch, its feeding element
+                                                           and its clock net.
+R-4    minor     The two copies of rst_smpN_n sample the   The capture logic sees the start pulse    interface 6
+                 pin at points up to 1 ns apart, so they   three cycles after the top takes the
+                 can release two cycles apart, not one as  message, so two cycles still place every
+                 interface 6 said.                         accepted message. Interface 6 and the
+                                                           RTL comment now say so.
+=====  ========  ========================================  ========================================  ============================

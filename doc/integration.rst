@@ -368,7 +368,10 @@ partition chain runs from the top's pin to the partition's pin through
 buffers only, so no lockup latch stands at a partition boundary. From
 release 1.6 every chain ends on a DLLx1 latch (scan_lockup_end_N) ahead of
 the buffer of its scan_out port, which is open while its clock is low, so
-each chain end changes half a scan_clk period after the edge.
+each chain end changes half a scan_clk period after the edge. The latch
+neither inverts nor adds a shift cycle. rtsa_top.scan_chains.txt lists the
+end latches of the top's chains, and rtsa_top.scan_ends.txt every chain's
+end latch with the element that feeds it and its clock net.
 
 The tester's budgets are those of the shift constraints. Every timed port
 (the sample, SSB, register and AXI4-Stream ports, axis_aclk and the chain
@@ -390,7 +393,7 @@ edge and takes the outputs 1 ns before the next edge. It can expect each
 chain end held for 500 ps after the edge, since the chain ends change half a
 period after it. The functional outputs carry no test data in shift and are
 not held: they can change from 500 ps before the edge (the register port's
-from about 240 ps before it at FF), because their trees keep their own
+from about 340 ps before it at SS), because their trees keep their own
 insertion in shift, and the tester must not take them. The resets keep their 1 ns bound in shift, since
 the sample resets still reach the partitions' rst_smp_n pins. Inside the top
 the partition's ports keep 0 / 0.4 ns on scan_clk, and three groups of

@@ -191,9 +191,12 @@ placed when the sample path leaves reset, or when CTRL.run rises if it is 0
 then. A start count that arrives while the core reset or that copy of
 rst_smp_n is asserted, or that arrived before either reset began, is cleared.
 The top accepts SSB messages from the release of its own copy of rst_smpN_n,
-at most one clk_core cycle before the partition's, and its start pulse reaches
-the partition two cycles after the message, so the windows of every accepted
-message are placed.
+and its start pulse reaches the partition's capture logic three clk_core
+cycles after it takes a message, so the windows of every accepted message are
+placed while the partition's copy is released no more than two cycles after
+the top's. The two copies sample the same pin at points up to 1 ns apart,
+each with one cycle of synchronizer uncertainty, so they release at most two
+cycles apart.
 
 A window that starts fewer than 768 samples after the start of an opened
 window that has not yet closed is not opened (Crosswind-RTSA specification,

@@ -846,9 +846,12 @@ Inside the partition a chain ends on whichever flop the stitch reached last,
 and placement may leave the port buffer anywhere between that flop and the
 pin. From release 1.6 each chain end's port buffer is moved beside its pin
 after the placement's repair, and the wire from the flop is repaired on its
-input side, so that the partition drives the top's wires from its edge. In the
-first 1.6 layout one buffer stood 124 um from its pin after placement, and the
-top read 299 ps of slew at SS on that pin.
+input side, so that the partition drives the top's wires from its edge. The
+chains are ordered again after the tree, which ends them on other flops, and
+the later repairs move the buffers again, to between 0.3 and 15 um of their
+pins in x in the 1.6 layout. In the first 1.6 layout one buffer stood 124 um
+from its pin after placement, and the top read 299 ps of slew at SS on that
+pin.
 
 ----------------------------
 12 Floorplan and clocking

@@ -71,8 +71,8 @@ diff -ruN a/rtl/channel/capture.sv b/rtl/channel/capture.sv
 +  // The start count is kept from the release of the link reset on, so one
 +  // that arrives while the rest of the sample path still leaves reset is
 +  // placed when it has. The top takes SSB messages from its own copy of the
-+  // same release, at most a cycle earlier, and its start pulse needs two
-+  // more cycles to get here.
++  // same release, up to two cycles earlier, and its start pulse reaches
++  // this logic three cycles after the message.
 +  assign start_clear = reset | link_reset;
 +  assign run_rise    = run & ~run_held;
 +
