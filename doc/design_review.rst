@@ -558,7 +558,7 @@ id     severity  failing case                              fix or reason for non
 =====  ========  ========================================  ========================================  ============================
 R-1    minor     The chain-end port buffers are moved      The buffers stay within 15 um of their    specification 11, run r32
                  before the tree, and the chains are       pins, against 131 um before, and the top
-                 ordered again after it, so every chain    reads 19 to 88 ps of slew on the pins.
+                 ordered again after it, so every chain    reads 17 to 43 ps of slew on the pins.
                  ends on another flop in the final         Section 11 now says that the order and
                  partition and the later repairs move      the later repairs move them.
                  the buffers, one to 15 um from its pin

@@ -116,7 +116,7 @@ before it opens and the wire to the port follows it (T3). The release top
 figure                           T2 (latch at port)  T3                  T4 (released)
 ===============================  ==================  ==================  ==================
 worst setup, SS (flow)           0.0 ps (latch)      +27.3 ps            +32.7 ps flat
-partition scan_out slew, SS      19 to 88 ps         as T2               as T2
+partition scan_out slew, SS      19 to 88 ps         not read            17 to 43 ps
 ECO rounds, nets routed again    80, 6, 2, 0         131, 6, 0           as r33
 flat clk_core skew / insertion   not read            37.5 / 448.1 ps     38.0 / 450.5 ps
 ===============================  ==================  ==================  ==================
