@@ -82,7 +82,7 @@ views-top-$(1): eco-top-$(1)
 	    cat $$($(2)_TOP_OWN_VIEWS)/abstract_check.log; test $$$$status -eq 0; } && \
 	  echo "rtsa_top $(1) views: $$($(2)_TOP_OWN_VIEWS)")
 
-handoff-sdc-top-$(1): views-top-$(1)
+handoff-sdc-top-$(1): views-top-$(1) $$($(2)_SHIFT_SDC)
 	$$(call if_changed,$$($(2)_TOP)/stamps/handoff-sdc-top.sha,\
 	  $$($(2)_FINAL_RESULTS)/6_final.odb $$(foreach corner,$$(HANDOFF_CORNERS),$$($(2)_TOP_OWN_VIEWS)/rtsa_top_$$(corner).spef) \
 	  $$(foreach corner,$$(HANDOFF_CORNERS),$$($(2)_TOP_VIEWS)/rtsa_channel_$$(corner).lib) \
