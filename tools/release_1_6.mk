@@ -120,10 +120,10 @@ ECO_R16TOP_SETUP_MARGIN = 10
 ECO_R16TOP_ENV         = ECO_BOUNDARY_HOLD=$(R16_BOUNDARY_HOLD)
 
 # The 1.6 partition's registers behind its clock pins, by the flat clock
-# tree check
+# tree check on the release layouts (run r32)
 R16_SINKS_RULES ?= 1
-R16_INSIDE_SS := $(R15_INSIDE_SS)
-R16_INSIDE_TT := $(R15_INSIDE_TT)
-R16_INSIDE_FF := $(R15_INSIDE_FF)
+R16_INSIDE_SS := 199.2 225.5
+R16_INSIDE_TT := 156.5 175.1
+R16_INSIDE_FF := 131.9 150.3
 
 $(eval $(call top_layout,1.6,R16,R16TOP))
