@@ -173,23 +173,24 @@ None of the constraints sets a source latency, so the budgets take the edge
 at each clock pin as time zero and assume no latency before it. The block's
 own insertion cancels, because the budgets count from the mean arrival at
 the registers (section 6). The insertion of clk_core from the pin is planned
-at about 445 ps with a limit of 600 ps, and the skew across all clk_core
+at about 450 ps with a limit of 600 ps, and the skew across all clk_core
 registers of both levels at 100 ps. The clk_smp trees stay within 350 ps
 insertion and 80 ps skew (Crosswind-RTSA specification, section 12.4).
 
 The top's trunk reaches the partitions' clk_core pins at the times given
-below, from the flat clock tree check on the final layouts with the
-router's extraction. The sign-off command's extraction of the same layout
-reads the pins about 10 ps later at FF. The partitions' registers lie 205.1
-to 224.7 ps behind the pin at SS and 134.5 to 161.4 ps at FF.
+below, from the flat clock tree check on the final layouts with the router's
+extraction. The sign-off command's extraction of the same layout reads the
+pins about 8 ps later at FF (153.2 against 145.6 ps at u_chan0). The
+partitions' registers lie 199.2 to 225.5 ps behind the pin at SS and 131.9
+to 150.3 ps at FF.
 
 ==========  ==========  ==========
 pin         SS          FF
 ==========  ==========  ==========
-u_chan0     215.6 ps    146.3 ps
-u_chan1     215.7 ps    146.3 ps
-u_chan2     214.7 ps    145.6 ps
-u_chan3     214.7 ps    145.6 ps
+u_chan0     214.9 ps    145.6 ps
+u_chan1     215.3 ps    145.9 ps
+u_chan2     213.2 ps    144.3 ps
+u_chan3     213.2 ps    144.3 ps
 ==========  ==========  ==========
 
 clk_smpN has no phase relation to clk_core or to the other sample clocks. Its
@@ -439,8 +440,8 @@ The project's own constraints take their port budgets from the mean clock
 arrival at the registers through a helper of the sign-off command. The
 hand-off SDC writes those latencies and delays as numbers taken from the
 routed level, one file for each mode and corner, since the mean arrivals
-differ between corners (clk_core at the top arrives at 431 ps at SS and
-275 ps at FF in release 1.5). Read into a timer session with the final netlist and SPEF,
+differ between corners (clk_core at the top arrives at 436 ps at SS and
+277 ps at FF in release 1.6). Read into a timer session with the final netlist and SPEF,
 each file gives the worst setup and hold of the project's constraints
 within 1 ps.
 

@@ -1072,7 +1072,8 @@ The heads take their clock from a delay line of BUFx12f stages that starts
 at the root mux, with a BUFx4 first so that the mux drives the trunk as
 before. The trees behind the clock gates are built first, then each
 group's tree. Each group is then moved along the line until its latest
-register arrives at 440 ps at SS, and last its head takes the stage within
+register arrives at the aim at SS (441 ps in release 1.6, 440 ps in release
+1.5), and last its head takes the stage within
 one on either side and the size (BUFx24, BUFx16f, BUFx12f or BUFx8) that
 brings it nearest, which leaves every group within 4 ps of the aim on the
 tree's estimate. The stages after the last one taken are removed. The
@@ -1082,25 +1083,30 @@ up to 6 ps. The aim is the partitions' latest register less about 3 ps.
 The estimate of the tree's stage prices the trunk by the layers it will be
 routed on and reads it 20 to 30 ps early, so the aim is given as a number
 (GROUP_AIM), set from a trial layout whose partitions' latest register
-came at 443.4 ps (run r30). Between runs the router gave the same trunk
+came at 443.4 ps (run r30) and moved by as much as the partition's latest
+register behind its pin in release 1.6 (run r32). Between runs the router gave the same trunk
 215 to 222 ps at the partition pins at SS, from the coupling to its
 neighbours, so the top's latest register may come a few picoseconds
 before or after the partitions'. The flat clock tree check judges the
-skew and insertion on the final layouts. The table gives the arrivals of
-release 1.5 at SS from that check, with the router's extraction (run r31).
+skew and insertion on the final layouts. The table gives the arrivals at
+SS from that check, with the router's extraction (runs r31 and r33).
 
-==================================  ==================  ==================
-clk_core, SS                        release 1.4         release 1.5
-==================================  ==================  ==================
-partition clock pins                236.5 to 237.1 ps   214.7 to 215.7 ps
-partitions' registers               438.5 to 458.7 ps   419.6 to 440.4 ps
-top's registers                     395.6 to 474.0 ps   417.3 to 445.0 ps
-flat skew / insertion               78.3 / 474.0 ps     27.7 / 445.0 ps
-==================================  ==================  ==================
+==================================  ==================  ==================  ==================
+clk_core, SS                        release 1.4         release 1.5         release 1.6
+==================================  ==================  ==================  ==================
+partition clock pins                236.5 to 237.1 ps   214.7 to 215.7 ps   213.2 to 215.3 ps
+partitions' registers               438.5 to 458.7 ps   419.6 to 440.4 ps   412.4 to 440.8 ps
+top's registers                     395.6 to 474.0 ps   417.3 to 445.0 ps   420.7 to 450.5 ps
+flat skew / insertion               78.3 / 474.0 ps     27.7 / 445.0 ps     38.0 / 450.5 ps
+==================================  ==================  ==================  ==================
+
+In release 1.6 the partition's own tree spreads its registers over 25.5 ps
+(19.5 ps in release 1.4), and the grid banks' gated branches of the top
+spread over 17 to 24 ps as in release 1.5, which sets the flat skew.
 
 The insertion budget of release 1.5 at SS is given below, from the flat
 check and the trunk's own timing on the router's extraction (runs r30 and
-r31).
+r31). Release 1.6 keeps the structure (run r33).
 
 ==================================  ======================================
 level                               arrival at SS
@@ -1119,21 +1125,23 @@ clk_fab registers                   up to 364.9 ps
 
 The groups cost clock power. Each has its own tree from its head beside
 the root, so the builder lays a buffered route from the north-east corner
-to each group, and the top's clock tree takes 2.77 mW at the workload
-against 1.92 mW in release 1.4 (run r31). One group on the same line gave
+to each group, and the top's clock tree takes 2.77 mW at the workload in
+release 1.5 and 2.68 mW in release 1.6, against 1.92 mW in release 1.4
+(runs r31 and r33). One group on the same line gave
 the power of release 1.4 back, with a flat skew of 44.9 ps (run r30).
 
 Chip integration relies on the arrivals at the partition clock pins, given
-below at SS and FF from the flat check. The sign-off command's extraction
-of the same layout reads the trunk about 10 ps later at FF (section 13.3).
+below at SS and FF from the flat check on the 1.6 layout (run r33). The
+sign-off command's extraction of the same layout reads the trunk about 8
+ps later at FF (about 10 ps in release 1.5, section 13.3).
 
 ==========  ==========  ==========
 pin         SS          FF
 ==========  ==========  ==========
-u_chan0     215.6 ps    146.3 ps
-u_chan1     215.7 ps    146.3 ps
-u_chan2     214.7 ps    145.6 ps
-u_chan3     214.7 ps    145.6 ps
+u_chan0     214.9 ps    145.6 ps
+u_chan1     215.3 ps    145.9 ps
+u_chan2     213.2 ps    144.3 ps
+u_chan3     213.2 ps    144.3 ps
 ==========  ==========  ==========
 
 Both modes hold scan_en and test_mode by case analysis, and the layout

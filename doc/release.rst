@@ -72,12 +72,43 @@ last run (run r31).
 1.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-%%FIGURES%%
+The table gives the figures of release 1.5 (run r31) and release 1.6 (run
+r33, the clean make signoff of commit b38c6bd). Run r32 gives the trials on
+the way.
+
+==================================  ==================  ==================
+figure                              release 1.5         release 1.6
+==================================  ==================  ==================
+cells after synthesis, partition    25,481              25,617
+cells after synthesis, top          23,654              23,949
+chain-end hold after the edge, FF   52.2 ps             5,004 ps
+setup, SS, partition / top          +48.0 / +50.9 ps    +40.6 / +28.6 ps
+hold, FF, partition / top           +9.8 / +12.5 ps     +5.5 / +9.5 ps
+hold at FF into the partitions      +26.4 ps            +34.0 ps
+flat clk_core skew / insertion, SS  27.7 / 445.0 ps     38.0 / 450.5 ps
+flat clk_smp skew, SS               9.1 ps              6.8 ps
+hold buffers, partition / top       236 / 203           143 / 219
+power, partition / top              35.63 / 217.97 mW   35.75 / 218.35 mW
+SLVT share, partition / top         4.72% / 10.52%      4.49% / 8.50%
+static IR drop, partition / top     0.63% / 1.02%       0.58% / 1.03%
+sign-off                            SIGNOFF PASS        SIGNOFF PASS
+==================================  ==================  ==================
+
 
 1.3 Open items
 ~~~~~~~~~~~~~~
 
-%%OPEN%%
+The top's power at the workload, 218.35 mW, stays over release 1.4's 217.11
+mW, since each of the twelve sink groups has its own buffered route from the
+root, and the partitions' 40 new flops add 0.47 mW (signoff/pending). The
+top's functional outputs are not held in shift: they can change from 338 ps
+before the scan_clk edge at SS, and the integration notes now tell the
+tester not to take them (signoff/pending). The flat clk_core skew at SS
+rises to 38.0 ps with the new partition's tree, under release 1.1's 48.5 ps,
+and the flat clk_smp skew of 6.8 ps stays over release 1.3's 4.9 ps. The
+bench's runs took 66 s at the partition and 58 s at the top against 40 s.
+The design review of the change is design review section 8, and
+specification 14.3 lists the weaknesses of the new checks.
 
 -----------------
 2 Release 1.5

@@ -45,6 +45,9 @@ r28    both             sign-off        +48.0 /   0         +9.8 /     -        
 r30    rtsa_top         GDS, trials     -         -         -          -          -      -
 r31    both             sign-off        +48.0 /   0         +9.8 /     -          0      4,201.7 / 4,282.1
                                         +50.9               +12.5
+r32    both             GDS, trials     -         -         -          -          -      -
+r33    both             sign-off        +40.6 /   0         +5.5 /     -          0      4,230.0 / 4,281.7
+                                        +28.6               +9.5
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -79,4 +82,7 @@ shift-mode hold exceptions on r28's netlists) and has no row. r30 records
 the attempts at the release 1.5 top, judged by the top's clock sinks by
 stage and group, the hold-buffer check and the power check, and r31 is the
 clean, uninterrupted make signoff of release 1.5 at commit dedd80c, with
-make signoff-1.4 and make signoff-1.3 in the same build.
+make signoff-1.4 and make signoff-1.3 in the same build. r32 records the
+release 1.6 layouts of both levels from the 1.6 RTL, judged by the flow's
+extraction, the flat checks and partial sign-off runs, and r33 is the
+clean, uninterrupted make signoff of release 1.6 at commit b38c6bd.

@@ -27,6 +27,20 @@ rtsa_channel-1.4,setup_slack_ns,0.048029
 rtsa_channel-1.4,synth_cells,25481
 rtsa_channel-1.4,timed_endpoints,21042
 rtsa_channel-1.4,wire_length_um,223133
+rtsa_channel-1.6,bench_transform_cycles,5623
+rtsa_channel-1.6,cell_area_um2,4230.04
+rtsa_channel-1.6,core_area_um2,12562.3
+rtsa_channel-1.6,die_area_um2,12672.5
+rtsa_channel-1.6,excepted_endpoints,135
+rtsa_channel-1.6,exceptions,11
+rtsa_channel-1.6,hold_slack_ns,0.005481
+rtsa_channel-1.6,max_delays_ns,1
+rtsa_channel-1.6,period_ns,1
+rtsa_channel-1.6,power_mw,35.7446
+rtsa_channel-1.6,setup_slack_ns,0.040555
+rtsa_channel-1.6,synth_cells,25617
+rtsa_channel-1.6,timed_endpoints,21202
+rtsa_channel-1.6,wire_length_um,223515
 rtsa_channel-eco,bench_transform_cycles,5623
 rtsa_channel-eco,cell_area_um2,4283.24
 rtsa_channel-eco,core_area_um2,12562.3
@@ -97,6 +111,20 @@ rtsa_top-1.5,setup_slack_ns,0.05087
 rtsa_top-1.5,synth_cells,23654
 rtsa_top-1.5,timed_endpoints,27419
 rtsa_top-1.5,wire_length_um,447965
+rtsa_top-1.6,bench_transform_cycles,5623
+rtsa_top-1.6,cell_area_um2,4281.68
+rtsa_top-1.6,core_area_um2,105352
+rtsa_top-1.6,die_area_um2,105352
+rtsa_top-1.6,excepted_endpoints,417
+rtsa_top-1.6,exceptions,17
+rtsa_top-1.6,hold_slack_ns,0.009528
+rtsa_top-1.6,max_delays_ns,1
+rtsa_top-1.6,period_ns,1
+rtsa_top-1.6,power_mw,218.354
+rtsa_top-1.6,setup_slack_ns,0.028562
+rtsa_top-1.6,synth_cells,23949
+rtsa_top-1.6,timed_endpoints,27459
+rtsa_top-1.6,wire_length_um,450908
 rtsa_top-eco,bench_transform_cycles,5623
 rtsa_top-eco,cell_area_um2,4475.9
 rtsa_top-eco,core_area_um2,105352
