@@ -67,7 +67,8 @@ top are built on the way, since the frozen checks and the top's pins read
 their routed layouts. The 1.4 top's ECO and the 1.5 top, which release 1.6
 does not need, are not run by make signoff or CI. make signoff-1.5 and make
 signoff-1.4 build and sign them off, as at commit f22bf29, where they were
-last run (run r31).
+last run (run r31). make handoff-1.5 gathers release 1.5 in
+build/handoff-1.5.
 
 1.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

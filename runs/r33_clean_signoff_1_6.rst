@@ -98,6 +98,14 @@ proof against the 1.6 RTL with its failing case, the drift run, the gate
 proof, and the four runs of the repairs' checks failing on the release 1.5
 RTL.
 
+CI
+~~
+
+On a clean clone of commit e79fb54, with an empty HOME and nothing else
+running, .ci/run passed in 16 minutes 15 seconds (exit 0). An earlier run
+on a clean clone of commit 760bb32 passed in 15 minutes 29 seconds. The
+mutant draws of both levels left the same survivors as make signoff.
+
 Not run
 ~~~~~~~
 
