@@ -108,7 +108,8 @@ cfg_req with cfg_we, cfg_addr and cfg_wdata stable and holds them until
 cfg_ack is high. The access is done in clk_core. cfg_ack rises with cfg_rdata
 valid for a read (cfg_rdata is not defined for a write). The host then drops
 cfg_req, and the block drops cfg_ack. A new request may be raised only after
-cfg_ack is low. cfg_req and cfg_ack each cross through a 2-flop synchronizer,
+cfg_ack is low, and after power-up only once cfg_req has been low on at least
+one clk_cfg edge. cfg_req and cfg_ack each cross through a 2-flop synchronizer,
 so an access takes a few clk_cfg cycles plus the access time in clk_core, and
 the host must not count on a fixed latency. Every access is acknowledged,
 including accesses to unused addresses.
@@ -441,11 +442,10 @@ cfg handshake                rst_core_n or       Both sides are cleared, and cfg
                                                  an access that clk_core completed before its own reset, and it
                                                  then carries that access's read data, so the access is done.
                                                  Otherwise a write caught in the transfer may or may not have been
-                                                 made and a read is lost, so the host repeats the access. A cfg_req
-                                                 held high through rst_cfg_n, or one not yet acknowledged, is
+                                                 made and a read is lost, so the host repeats the access. A
+                                                 cfg_req still high after its cfg_ack rose is not taken again after
+                                                 either reset until it has fallen. One not yet acknowledged is
                                                  served once, as a new request, when the clk_cfg side leaves reset.
-                                                 After rst_core_n alone an acknowledged request is taken again only
-                                                 once cfg_req has fallen.
 pending reg\_ access         rst_cfg_n alone     The partition completes the access. The top waits for reg_ack,
                                                  drops reg_req, waits for reg_ack low and discards the reply. Only
                                                  then is the next cfg request taken.

@@ -1850,14 +1850,19 @@ hold repair padding             The repair on the global routes adds most of
                                 the top's hold buffers for a few ends that
                                 miss its margin (283 buffers for 3 ends in
                                 the trial of the design review).
-held request at a core reset    A host that holds cfg_req through a core
-                                reset after a cfg_ack that rose in the
-                                reset's first clk_cfg cycles is not served
-                                again (section 13 of the interface). The
-                                check that a request without cfg_ack is
-                                served once after the reset passes on the
-                                release 1.5 RTL too, so only the read data
-                                of an acknowledge fail there.
+held request at a reset         The checks of a cfg_req kept past its
+                                cfg_ack through a reset run on a fixed
+                                grid: resets of the minimum length starting
+                                4, 44, 62, 76, 92 or 132 ns after the
+                                request, holds of 2, 6 and 10 clk_cfg cycles
+                                and one clk_cfg phase. Their rst_core_n half
+                                has not failed on any RTL, and the check
+                                that a request without cfg_ack is served
+                                once after a core reset passes on the
+                                release 1.5 RTL too. The three clk_cfg
+                                cycles in which cfg_ack can still rise
+                                after the pin falls are not checked as a
+                                bound.
 placement checks                The checks of the 1.6 repairs see a window
                                 open by the gate decision that steps PERIOD,
                                 not by its RB powers, and see a late T by a
