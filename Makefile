@@ -19,6 +19,7 @@ include tools/top_1_5.mk
 include tools/partition_equiv.mk
 include tools/equiv_1_4.mk
 include tools/release_1_6.mk
+include tools/release_1_7.mk
 include tools/equiv_shift.mk
 include tools/long_runs.mk
 include mk/proofs.mk
@@ -29,20 +30,22 @@ include mk/checks.mk
 include mk/release_1_4.mk
 include mk/release_1_5.mk
 include mk/release_1_6.mk
+include mk/release_1_7.mk
 include mk/shift_proof.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The default goal builds release 1.6: the partition and the top laid out
-# again from the 1.6 RTL, and what chip integration takes for each level:
+# The default goal builds release 1.7: the 1.6 partition, the top laid out
+# again from the 1.7 RTL, and what chip integration takes for each level:
 # GDS, LEF, Liberty and SPEF at every corner, the final netlist, the SDC of
 # both modes at every corner, the hold buffer report and the order of every
 # chain. Releases 1.0 and 1.1 and the 1.2 top are built on the way, for the
-# pins that both levels keep. handoff-1.5 (the 1.4 partition and the 1.5
-# top), handoff-1.4, handoff-1.3, handoff-1.1 and handoff-1.0 gather the
-# same for the earlier releases. A hold buffer budget that is exceeded
-# shows in the report and fails only the checks.
+# pins that both levels keep. handoff-1.6 (the 1.6 partition and top),
+# handoff-1.5 (the 1.4 partition and the 1.5 top), handoff-1.4,
+# handoff-1.3, handoff-1.1 and handoff-1.0 gather the same for the earlier
+# releases. A hold buffer budget that is exceeded shows in the report and
+# fails only the checks.
 HANDOFF     := build/handoff
 HANDOFF_1_1 := build/handoff-1.1
 HANDOFF_1_0 := build/handoff-1.0
@@ -69,7 +72,7 @@ cp $6/rtsa_top.lef $6/rtsa_top_*.lib $6/rtsa_top_*.spef $7/*.sdc $1/rtsa_top/
 endef
 
 .PHONY: handoff handoff-1.1 handoff-1.0
-handoff: handoff-1.6
+handoff: handoff-1.7
 
 handoff-1.1: eco-views-channel eco-handoff-sdc-channel eco-views-top eco-handoff-sdc-top
 	$(call gather,$(HANDOFF_1_1),$(ECO_CHANNEL_VIEWS),$(ECO_CHANNEL_SDC_OUT),$(ECO_CHANNEL_RESULTS)/6_final.v,\
@@ -82,15 +85,16 @@ handoff-1.0: gds-channel views-channel handoff-sdc-channel gds-top views-top han
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.6 from a clean checkout: releases 1.0 and 1.1 to GDS and the 1.2
-# top, for the pins that both levels keep, the 1.6 partition, the 1.6 top
+# Release 1.7 from a clean checkout: releases 1.0 and 1.1 to GDS and the 1.2
+# top, for the pins that both levels keep, the 1.6 partition, the 1.7 top
 # and its ECO stage, the sign-off command on the 1.6 partition (first, since
-# the top's levels check reads its verdict) and on the 1.6 top, then the
-# project's own checks on the 1.6 layouts, the shift-mode proofs, the drift
-# run, the gate proof and the repairs' failing case. One whole sign-off runs
+# the top's levels check reads its verdict) and on the 1.7 top, then the
+# project's own checks on the 1.7 layouts, the shift-mode proofs, the drift
+# run, the gate proof and the repairs' failing cases. One whole sign-off runs
 # at a time. SIGNOFF_FLAGS passes options such as --record, after a change
-# that moves the figures. signoff-1.5, signoff-1.4, signoff-1.3, signoff-1.1
-# and signoff-1.0 run the same on the earlier releases.
+# that moves the figures. signoff-1.6, signoff-1.5, signoff-1.4,
+# signoff-1.3, signoff-1.1 and signoff-1.0 run the same on the earlier
+# releases.
 SIGNOFF_FLAGS ?=
 
 # $(call sign_off,CHANNEL_CONFIG,TOP_CONFIG,CHECKS_TARGET)
@@ -104,8 +108,11 @@ checks=$$?; \
 test $$channel -eq 0 -a $$top -eq 0 -a $$checks -eq 0
 endef
 
-.PHONY: signoff signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.1 signoff-1.0
-signoff: handoff-1.6
+.PHONY: signoff signoff-1.6 signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.1 signoff-1.0
+signoff: handoff-1.7
+	$(call sign_off,rtsa_channel_1_6,rtsa_top_1_7,checks-1.7)
+
+signoff-1.6: handoff-1.6
 	$(call sign_off,rtsa_channel_1_6,rtsa_top_1_6,checks-1.6)
 
 signoff-1.5: handoff-1.5
@@ -126,10 +133,16 @@ signoff-1.0: handoff-1.0
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# handoff         release 1.6: the 1.6 partition and top, the hand-off views (default)
-# handoff-1.5     release 1.5 hand-off views in build/handoff-1.5 (handoff-1.4, -1.3, -1.1, -1.0 likewise)
-# signoff         handoff, the sign-off command on both levels of 1.6, the checks on them
-# signoff-1.5     the same for release 1.5 (signoff-1.4, -1.3, -1.1, -1.0 likewise)
+# handoff         release 1.7: the 1.6 partition, the 1.7 top, the hand-off views (default)
+# handoff-1.6     release 1.6 hand-off views in build/handoff-1.6 (handoff-1.5, -1.4, -1.3, -1.1, -1.0 likewise)
+# signoff         handoff, the sign-off command on the 1.6 partition and the 1.7 top, the checks on them
+# signoff-1.6     the same for release 1.6 (signoff-1.5, -1.4, -1.3, -1.1, -1.0 likewise)
+# source-1.7      the 1.7 RTL and testbench (synth-top-1.7 its top netlist)
+# gds-top-1.7     the 1.7 top to GDS before its ECO stage (also place-, cts-, route-top-1.7)
+# eco-top-1.7     the 1.7 top's ECO stage and final layout (also views-top-1.7)
+# checks-1.7      the project's own checks on the 1.7 layouts, the proofs, the drift run
+# check-repairs-1.7-bad  the 1.7 testbench's new checks failing on the 1.6 RTL
+# pictures-1.7    the routed 1.7 top and its clk_core tree by arrival
 # source-1.6      the 1.6 RTL and testbench (synth-channel-1.6, synth-top-1.6 their netlists)
 # gds-channel-1.6 the 1.6 partition to GDS (also place-, cts-, route-, views-channel-1.6)
 # gds-top-1.6     the 1.6 top to GDS before its ECO stage (also place-, cts-, route-top-1.6)

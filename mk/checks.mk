@@ -38,7 +38,7 @@ CHECK_TARGETS = check-hold-buffers-channel check-hold-buffers-top \
 BAD_TARGETS = check-hold-buffers-bad check-vt-share-bad check-gate-latency-bad \
   check-reset-bad check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad \
   check-scan-shift-bad check-abstract-bad check-drift-loss-bad prove-gate-bad \
-  check-released-pins-bad check-dead-cells-bad check-repairs-1.6-bad
+  check-released-pins-bad check-dead-cells-bad check-repairs-1.6-bad check-repairs-1.7-bad
 
 checks:
 	@failed=""; \

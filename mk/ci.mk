@@ -25,19 +25,19 @@ BAD_FLOORPLAN   = tests/cases/floorplan_bad
 # The function checks of each level and the layout steps run side by side,
 # each in order, and the first failure stops its side. The layout flow is
 # not safe for parallel make, so the sides are separate make runs, and the
-# function logs are printed at the end. They check what release 1.6 ships:
-# the bench, coverage and mutants of the 1.6 RTL at both levels, the 1.6
-# partition netlist placed with its own settings and held to the
-# placed-design, floorplan and scan rules, its proof against the 1.6 RTL,
-# the early sign-off of the placed partition and of the 1.6 top on its
-# synthesized netlist, the drift run and the gate proof on the 1.6 RTL, and
+# function logs are printed at the end. They check what release 1.7 ships:
+# the bench, coverage and mutants of the 1.6 partition's RTL and of the 1.7
+# top's RTL, the 1.6 partition netlist placed with its own settings and held
+# to the placed-design, floorplan and scan rules, its proof against the 1.6
+# RTL, the early sign-off of the placed partition and of the 1.7 top on its
+# synthesized netlist, the drift run and the gate proof on the 1.7 RTL, and
 # the failing cases of the project's checks. The shift-mode proofs read
 # final netlists, so they run in make signoff. The layouts of every release
-# are built and signed off by make signoff, signoff-1.5, signoff-1.4,
-# signoff-1.3, signoff-1.1 and signoff-1.0.
+# are built and signed off by make signoff, signoff-1.6, signoff-1.5,
+# signoff-1.4, signoff-1.3, signoff-1.1 and signoff-1.0.
 .PHONY: ci ci-function-channel ci-function-top ci-layout
 ci:
-	$(MAKE) --no-print-directory source-1.6
+	$(MAKE) --no-print-directory source-1.6 source-1.7
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function-channel > $(CI_OUT)/function_channel.log 2>&1 & channel=$$!; \
 	$(MAKE) --no-print-directory ci-function-top > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
@@ -52,8 +52,8 @@ ci-function-channel:
 	  --out $(CI_OUT)/rtsa_channel_1_6
 
 ci-function-top:
-	signoff run signoff/rtsa_top_1_6.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
-	  --out $(CI_OUT)/rtsa_top_1_6
+	signoff run signoff/rtsa_top_1_7.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_7
 
 CI_LAYOUT_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_CORES) CHECK_THREADS=$(CI_LAYOUT_CORES)
 
@@ -67,11 +67,11 @@ ci-layout:
 	$(CI_LAYOUT_MAKE) ci-equiv-channel-bad
 	signoff run signoff/rtsa_channel_1_6.toml --early $(CI_PLACED_DEF) -j $(CI_LAYOUT_CORES) \
 	  --out $(CI_OUT)/rtsa_channel_1_6.early
-	$(CI_LAYOUT_MAKE) synth-top-1.6
-	signoff run signoff/rtsa_top_1_6.toml --early $(R16_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
-	  --out $(CI_OUT)/rtsa_top_1_6.early
-	$(CI_LAYOUT_MAKE) check-drift-loss-1.6
-	$(CI_LAYOUT_MAKE) prove-gate-1.6
+	$(CI_LAYOUT_MAKE) synth-top-1.7
+	signoff run signoff/rtsa_top_1_7.toml --early $(R17_TOP_NETLIST) -j $(CI_LAYOUT_CORES) \
+	  --out $(CI_OUT)/rtsa_top_1_7.early
+	$(CI_LAYOUT_MAKE) check-drift-loss-1.7
+	$(CI_LAYOUT_MAKE) prove-gate-1.7
 	$(CI_LAYOUT_MAKE) checks-bad
 
 # ------------------------------------------------------------------------------

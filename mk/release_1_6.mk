@@ -102,15 +102,17 @@ prove-gate-1.6: source-1.6
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
-# build/handoff gets release 1.6, with the chain order of both levels and
-# the top's list of chain-end latches.
+# build/handoff-1.6 gets release 1.6, with the chain order of both levels
+# and the top's list of chain-end latches.
+HANDOFF_1_6 := build/handoff-1.6
+
 .PHONY: handoff-1.6
 handoff-1.6: views-channel-1.6 handoff-sdc-channel-1.6 views-top-1.6 handoff-sdc-top-1.6
-	$(call gather,$(HANDOFF),$(R16_CH_VIEWS),$(R16_CH_SDC_OUT),$(R16_CH_RESULTS)/6_final.v,\
+	$(call gather,$(HANDOFF_1_6),$(R16_CH_VIEWS),$(R16_CH_SDC_OUT),$(R16_CH_RESULTS)/6_final.v,\
 	  $(R16_FINAL_RESULTS),$(R16_TOP_OWN_VIEWS),$(R16_TOP_SDC_OUT),$(R16_FUNC_SDC))
-	cp $(R16_CH_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_channel/rtsa_channel.scan_chains.txt
-	cp $(R16_TOP_REPORTS)/4_scan_chains.rpt $(HANDOFF)/rtsa_top/rtsa_top.scan_chains.txt
-	cp $(R16_TOP_REPORTS)/4_scan_ends.rpt $(HANDOFF)/rtsa_top/rtsa_top.scan_ends.txt
+	cp $(R16_CH_REPORTS)/4_scan_chains.rpt $(HANDOFF_1_6)/rtsa_channel/rtsa_channel.scan_chains.txt
+	cp $(R16_TOP_REPORTS)/4_scan_chains.rpt $(HANDOFF_1_6)/rtsa_top/rtsa_top.scan_chains.txt
+	cp $(R16_TOP_REPORTS)/4_scan_ends.rpt $(HANDOFF_1_6)/rtsa_top/rtsa_top.scan_ends.txt
 
 # ------------------------------------------------------------------------------
 # Pictures
