@@ -379,6 +379,49 @@ if {[llength $ordered] != $position} {
 }
 
 # ------------------------------------------------------------------------------
+# Chain ends
+# ------------------------------------------------------------------------------
+# In functional mode each scan_out port shows the last flop of its chain, so
+# a register without a reset there leaves the port unknown after reset. Such
+# a register (SCAN_END_AVOID, name patterns) changes places with the nearest
+# earlier flop of its clock leaf that has a reset.
+proc end_avoided {inst} {
+  foreach pattern $::env(SCAN_END_AVOID) {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+if {[info exists ::env(SCAN_END_AVOID)] && [llength $::env(SCAN_END_AVOID)]} {
+  set end 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first $end
+    incr end [lindex $lengths $chain]
+    set last [expr {$end - 1}]
+    set inst [lindex $ordered $last]
+    if {![end_avoided $inst]} continue
+
+    set leaf [clock_leaf $inst]
+    set swap -1
+    for {set at [expr {$last - 1}]} {$at >= $first} {incr at -1} {
+      if {[dict exists $lockup_after [expr {$at + 1}]]} break
+      set other [lindex $ordered $at]
+      if {[clock_leaf $other] eq $leaf && ![end_avoided $other]} {
+        set swap $at
+        break
+      }
+    }
+    if {$swap < 0} {
+      error "scan order: chain [expr {$first_chain + $chain}] ends on [$inst getName], and no flop of its leaf can take its place"
+    }
+    set other [lindex $ordered $swap]
+    lset ordered $swap $inst
+    lset ordered $last $other
+    puts "scan order: chain [expr {$first_chain + $chain}] ends on [$other getName], not [$inst getName]"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
 proc output_net {inst pin} {
