@@ -42,10 +42,11 @@ synth-top-1.7: source-1.7
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
-# The 1.6 settings, constraints, stage scripts and partition. The pins,
-# frozen against the routed 1.2 top, are read from its DEF.
+# The 1.6 settings, constraints, stage scripts and partition, with no chain
+# ending on a register without a reset. The pins, frozen against the routed
+# 1.2 top, are read from its DEF.
 R17_TOP              := build/top_1_7
-R17_CONFIG           := $(R16_CONFIG)
+R17_CONFIG           := flow/rtsa_top_1_7/config.mk
 R17_MAKEFILE         := tools/release_1_7.mk tools/top_layout.mk
 R17_NETLIST          := $(R17_TOP_NETLIST)
 R17_SYNTH_TARGET     := synth-top-1.7
@@ -59,9 +60,9 @@ R17_RELEASED_TARGET  := $(R16_RELEASED_TARGET)
 $(R17_SHIFT_SDC): constraints/rtsa_top.shift.sdc constraints/rtsa_top.shift_1_6.sdc
 	mkdir -p $(R17_TOP) && cat $^ > $@
 
-R17_PLACE_FILES   = $(R16_PLACE_FILES)
-R17_CTS_SCRIPTS   = $(R16_CTS_SCRIPTS)
-R17_ROUTE_SCRIPTS = $(R16_ROUTE_SCRIPTS)
+R17_PLACE_FILES   = $(R16_PLACE_FILES) $(R16_CONFIG)
+R17_CTS_SCRIPTS   = $(R16_CTS_SCRIPTS) $(R16_CONFIG)
+R17_ROUTE_SCRIPTS = $(R16_ROUTE_SCRIPTS) $(R16_CONFIG)
 
 R17_BOUNDARY_HOLD ?= $(R16_BOUNDARY_HOLD)
 
