@@ -19,13 +19,16 @@ The block is built in ASAP7 at 1.0 GHz. A chip holds one top level
 (rtsa_top), which contains four copies (u_chan0 to u_chan3) of the hardened
 channel partition (rtsa_channel).
 
-The hand-off folder holds release 1.6 (Crosswind-RTSA releases, section 1):
-both levels laid out again from the 1.6 RTL, which mends four functional
-faults at resets and placements. The outlines, pins, pin shapes and ports of
-both levels are those of release 1.0, so a floorplan built on the 1.0
-abstracts takes the 1.6 views unchanged. Every view of both levels is new.
-The chains of both levels follow their built clock trees, and flops have
-moved between the chains of each run, so test programs must take the order
+The hand-off folder holds release 1.7 (Crosswind-RTSA releases, section 1):
+the partition of release 1.6 and the top laid out again from the 1.7 RTL,
+which mends the register port at rst_cfg_n. The host must now hold cfg_req
+low on at least one clk_cfg edge after power-up before its first request
+(interface section 3.1). The outlines, pins, pin shapes and ports of both
+levels are those of release 1.0, so a floorplan built on the 1.0 abstracts
+takes the 1.7 views unchanged. The partition's views are those of release
+1.6, and every view of the top is new, its chain order among them. The
+chains of both levels follow their built clock trees, and flops have moved
+between the chains of each run, so test programs must take the order
 from rtsa_channel.scan_chains.txt (chains 0 to 3 of each copy) and
 rtsa_top.scan_chains.txt (chains 16 to 19), which also give the polarity of
 the bit at each element (specification section 11). The partition's chains

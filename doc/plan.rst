@@ -703,7 +703,10 @@ scan_in/out[15:12]  u_chan3, chains 0 to 3
 scan_in/out[19:16]  the top's own chains
 ==================  ==========================================
 
-In the RTL scan_out is tied 0. The chains are stitched in layout.
+In the RTL scan_out is tied 0. The chains are stitched in layout. In
+functional mode each scan_out port shows the last register of its chain, so
+from release 1.7 no chain of the top ends on a register of the register
+port that has no reset (u_cfg_if.hold_*, reply_rdata and await_release).
 
 The chains hold the flops given in the following table, lockup latches
 aside. The four copies of the partition have equal chains. The ECO of
@@ -1131,17 +1134,17 @@ release 1.5 and 2.68 mW in release 1.6, against 1.92 mW in release 1.4
 the power of release 1.4 back, with a flat skew of 44.9 ps (run r30).
 
 Chip integration relies on the arrivals at the partition clock pins, given
-below at SS and FF from the flat check on the 1.6 layout (run r33). The
-sign-off command's extraction of the same layout reads the trunk about 8
-ps later at FF (about 10 ps in release 1.5, section 13.3).
+below at SS and FF from the flat check on the 1.7 layout (run r35). On the
+1.6 layout the sign-off command's extraction read the trunk about 8 ps
+later at FF (about 10 ps in release 1.5, section 13.3).
 
 ==========  ==========  ==========
 pin         SS          FF
 ==========  ==========  ==========
-u_chan0     214.9 ps    145.6 ps
-u_chan1     215.3 ps    145.9 ps
-u_chan2     213.2 ps    144.3 ps
-u_chan3     213.2 ps    144.3 ps
+u_chan0     213.8 ps    144.5 ps
+u_chan1     214.1 ps    144.8 ps
+u_chan2     211.6 ps    142.8 ps
+u_chan3     211.7 ps    142.9 ps
 ==========  ==========  ==========
 
 Both modes hold scan_en and test_mode by case analysis, and the layout

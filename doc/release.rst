@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : Crosswind-RTSA releases 1.6 to 1.0
+.. release.rst : Crosswind-RTSA releases 1.7 to 1.0
 .. ============================================================================
 
 ================================
@@ -7,10 +7,79 @@ Crosswind-RTSA releases
 ================================
 
 -----------------
-1 Release 1.6
+1 Release 1.7
 -----------------
 
 1.1 Contents
+~~~~~~~~~~~~
+
+Release 1.7 mends the register port at rst_cfg_n. A request whose cfg_ack
+has risen is no longer taken again when either reset ends while the host
+still holds cfg_req, so each cfg_ack answers the request that is up, once
+(interface section 13). Before, after rst_cfg_n such a request was taken
+again, and its second cfg_ack, with the earlier access's data, answered the
+host's next request, whose own access was never made. The clk_cfg side's
+record of an answered request now has no reset and clears on a clk_cfg edge
+with cfg_req low, so the host must hold cfg_req low on one clk_cfg edge
+after power-up before its first request (interface section 3.1).
+
+The repair stands in eco/1.7/top.patch, applied after the patches of eco/
+and eco/1.6, and its check in eco/1.7/testbench.patch, inside the resets
+run. The check fails on the release 1.6 RTL (make check-repairs-1.7-bad)
+and passes on the 1.7 RTL. Only the top's RTL changes, so the partition is
+that of release 1.6, and the top is laid out again from its floorplan on
+with the 1.6 settings. Its outline, ports, pin shapes and pin order are
+those of the routed 1.2 top, which the frozen check confirms. No chain of
+the top now ends on one of the register port's registers without a reset,
+since scan_out shows the chain's last register in functional mode and must
+be known after reset (run r34). The chain order is new.
+
+make and make signoff build release 1.7. The 1.6 top, which release 1.7
+does not need, is not built by make signoff or CI. make signoff-1.6 builds
+and signs off release 1.6, as at commit b38c6bd, where it was last run
+(run r33), and make handoff-1.6 gathers it in build/handoff-1.6.
+
+1.2 Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the figures of release 1.6 (run r33) and release 1.7 (run
+r35, the clean make signoff of commit 48404f2). The partition's figures are
+unchanged.
+
+==================================  ==================  ==================
+figure                              release 1.6         release 1.7
+==================================  ==================  ==================
+cells after synthesis, top          23,949              23,680
+setup, SS, top                      +28.6 ps            +39.9 ps
+hold, FF, top                       +9.5 ps             +10.3 ps
+hold at FF into the partitions      +34.0 ps            +17.1 ps
+flat clk_core skew / insertion, SS  38.0 / 450.5 ps     38.7 / 449.5 ps
+clk_fab insertion, SS               368.1 ps            380.7 ps
+hold buffers, top                   219 (0.45%)         231 (0.46%)
+power, top                          218.35 mW           218.37 mW
+SLVT share, top                     8.50%               8.42%
+static IR drop, top                 1.03%               1.03%
+chain-end hold after the edge, FF   5,004 ps            4,941 ps
+sign-off                            SIGNOFF PASS        SIGNOFF PASS
+==================================  ==================  ==================
+
+1.3 Open items
+~~~~~~~~~~~~~~
+
+The open items of release 1.6 stay open: the top's power against release
+1.4's 217.11 mW, the functional outputs in shift, which can change from 304
+ps before the scan_clk edge at SS, the flat clk_smp skew of 6.8 ps against
+release 1.3's 4.9 ps, and the bench's time, 64 s at the partition and 60 s
+at the top (signoff/pending). Hold at FF into the partitions falls from
++34.0 to +17.1 ps and the clk_fab insertion rises from 368.1 to 380.7 ps,
+both within their limits, with no attempt made (run r35). Specification
+14.3 lists the weaknesses of the new check.
+
+-----------------
+2 Release 1.6
+-----------------
+
+2.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.6 mends four functional faults that a simulation of the released
@@ -62,15 +131,15 @@ its pin, so that the top's ECO stage no longer buffers after a slow
 partition pin (run r32). The top's clk_core groups aim at 441 ps, the 1.6
 partition's latest register less 3 ps.
 
-make and make signoff build release 1.6. Releases 1.0 and 1.1 and the 1.2
-top are built on the way, since the frozen checks and the top's pins read
-their routed layouts. The 1.4 top's ECO and the 1.5 top, which release 1.6
+Releases 1.0 and 1.1 and the 1.2 top are built on the way to every later
+release, since the frozen checks and the top's pins read their routed
+layouts. The 1.4 top's ECO and the 1.5 top, which release 1.6
 does not need, are not run by make signoff or CI. make signoff-1.5 and make
 signoff-1.4 build and sign them off, as at commit f22bf29, where they were
 last run (run r31). make handoff-1.5 gathers release 1.5 in
 build/handoff-1.5.
 
-1.2 Figures before and after
+2.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the figures of release 1.5 (run r31) and release 1.6 (run
@@ -96,7 +165,7 @@ sign-off                            SIGNOFF PASS        SIGNOFF PASS
 ==================================  ==================  ==================
 
 
-1.3 Open items
+2.3 Open items
 ~~~~~~~~~~~~~~
 
 The top's power at the workload, 218.35 mW, stays over release 1.4's 217.11
@@ -112,10 +181,10 @@ The design review of the change is design review section 8, and
 specification 14.3 lists the weaknesses of the new checks.
 
 -----------------
-2 Release 1.5
+3 Release 1.5
 -----------------
 
-2.1 Contents
+3.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.5 lays the top out again, from its floorplan on, against the
@@ -163,7 +232,7 @@ The hand-off folder holds the 1.4 partition and the 1.5 top, with both
 levels' chain order. ``make handoff-1.4`` and ``make signoff-1.4`` build
 and sign off release 1.4 in build/handoff-1.4.
 
-2.2 Open items
+3.2 Open items
 ~~~~~~~~~~~~~~
 
 The top's power at the workload is 217.97 mW against release 1.4's
@@ -180,10 +249,10 @@ repair on the global routes pads ends that meet its margin (specification
 14.3, design review section 7).
 
 -----------------
-3 Release 1.4
+4 Release 1.4
 -----------------
 
-3.1 Contents
+4.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.4 lays the channel partition out again, from its floorplan on,
@@ -225,7 +294,7 @@ The hand-off folder holds both 1.4 levels, with the partition's chain order
 (rtsa_channel.scan_chains.txt) beside the top's. ``make handoff-1.3`` and
 ``make signoff-1.3`` are the targets that build and sign off release 1.3.
 
-3.2 Open items
+4.2 Open items
 ~~~~~~~~~~~~~~
 
 The flat clk_smp skew of release 1.3 (4.9 ps) is not held: the 1.4
@@ -238,10 +307,10 @@ partition's margin falls from 18 to 5 ps as section 13.3 derives. The bench
 time is listed with the figure of this release's clean run.
 
 -----------------
-4 Release 1.3
+5 Release 1.3
 -----------------
 
-4.1 Contents
+5.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.3 closes the verification of the released function and restores
@@ -273,7 +342,7 @@ off the supplies until the stage after the clock tree (run r22). The
 released layouts are connected, and CI's placement joins them at the
 stitch.
 
-4.2 Open items
+5.2 Open items
 ~~~~~~~~~~~~~~
 
 The three figures of release 1.2 in signoff/pending (clk_core skew and
@@ -288,10 +357,10 @@ tools/README.rst), and the weaknesses of the testbench are listed in
 specification 14.3.
 
 -----------------
-5 Release 1.2
+6 Release 1.2
 -----------------
 
-5.1 Contents
+6.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.2 lays the top level out again, from its floorplan on, from the
@@ -311,7 +380,7 @@ derive the demand again, and the design review's section 5 lists the
 review of the change. The hand-off gains rtsa_top.scan_chains.txt, the
 order of the top's chains with each element's polarity.
 
-5.2 Figures before and after
+6.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the top's figures of release 1.1 (run r15) and release 1.2
@@ -336,7 +405,7 @@ IR drop                             1.03%               1.03%
 sign-off                            SIGNOFF PASS        SIGNOFF PASS
 ==================================  ==================  ==================
 
-5.3 Open items
+6.3 Open items
 ~~~~~~~~~~~~~~
 
 The skew and insertion of the rebuilt tree and the hold at the partitions'
@@ -349,10 +418,10 @@ the gate's 4-cycle reply without timing valid (E-4), and the equivalence
 checker ends INCONCLUSIVE on the ECO'd partition's final netlist.
 
 -----------------
-6 Release 1.1
+7 Release 1.1
 -----------------
 
-6.1 Contents
+7.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.1 closes two functional faults of release 1.0 that its own
@@ -376,7 +445,7 @@ hold, routes only the changed nets, extracts, repairs once more where the
 extracted wires need it, and writes the database, DEF, netlist, SPEF and
 GDS. The top's ECO times against the ECO'd partition's views.
 
-6.2 Ports and registers
+7.2 Ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No port, pin, pin shape or outline changes at either level, which the
@@ -399,7 +468,7 @@ top registers           four new flops, u_gate.g_channel[c].period_kept, each
                         a scan flop in the top's chain 18 or 19
 ======================  =======================================================
 
-6.3 Items of release 1.0 that it closes
+7.3 Items of release 1.0 that it closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Repeated SSB messages for one channel no longer delay the gate's reply
@@ -413,10 +482,10 @@ every project check passed on those layouts. The README lists what stays
 open.
 
 -----------------
-7 Release 1.0
+8 Release 1.0
 -----------------
 
-7.1 Contents
+8.1 Contents
 ~~~~~~~~~~~~
 
 Release 1.0 is Crosswind-RTSA at full size in ASAP7 at 1.0 GHz: rtsa_top with
@@ -447,7 +516,7 @@ The hand-off folder holds, for each level, the GDS, the LEF, Liberty and SPEF
 at SS, TT and FF, the final netlist, an SDC of each mode and corner that
 reads without the sign-off command's helper, and the hold-buffer report.
 
-7.2 How to rebuild
+8.2 How to rebuild
 ~~~~~~~~~~~~~~~~~~
 
 Each command below runs from a clean checkout of commit dceb363 with build/
@@ -465,7 +534,7 @@ command                result                                                   
                        equivalence, early sign-off, failing cases)
 =====================  ============================================================  ===========
 
-7.3 Open items
+8.3 Open items
 ~~~~~~~~~~~~~~
 
 signoff/pending has no row. The items below stay open in this release.

@@ -48,6 +48,9 @@ r31    both             sign-off        +48.0 /   0         +9.8 /     -        
 r32    both             GDS, trials     -         -         -          -          -      -
 r33    both             sign-off        +40.6 /   0         +5.5 /     -          0      4,230.0 / 4,281.7
                                         +28.6               +9.5
+r34    rtsa_top         GDS, trials     -         -         -          -          -      -
+r35    both             sign-off        +40.6 /   0         +5.5 /     -          0      4,230.0 / 4,272.7
+                                        +39.9               +10.3
 =====  ===============  ==============  ========  ========  =========  =========  =====  ===============
 
 r01 gives synthesis's own estimate of the slack (partition / top) and the
@@ -85,4 +88,7 @@ clean, uninterrupted make signoff of release 1.5 at commit dedd80c, with
 make signoff-1.4 and make signoff-1.3 in the same build. r32 records the
 release 1.6 layouts of both levels from the 1.6 RTL, judged by the flow's
 extraction, the flat checks and partial sign-off runs, and r33 is the
-clean, uninterrupted make signoff of release 1.6 at commit b38c6bd.
+clean, uninterrupted make signoff of release 1.6 at commit b38c6bd. r34
+records the release 1.7 top from the 1.7 RTL, judged by sign-off runs and
+the project's checks in the working build, and r35 is the clean,
+uninterrupted make signoff of release 1.7 at commit 48404f2.

@@ -125,6 +125,20 @@ rtsa_top-1.6,setup_slack_ns,0.028562
 rtsa_top-1.6,synth_cells,23949
 rtsa_top-1.6,timed_endpoints,27459
 rtsa_top-1.6,wire_length_um,450908
+rtsa_top-1.7,bench_transform_cycles,5623
+rtsa_top-1.7,cell_area_um2,4272.74
+rtsa_top-1.7,core_area_um2,105352
+rtsa_top-1.7,die_area_um2,105352
+rtsa_top-1.7,excepted_endpoints,417
+rtsa_top-1.7,exceptions,17
+rtsa_top-1.7,hold_slack_ns,0.010298
+rtsa_top-1.7,max_delays_ns,1
+rtsa_top-1.7,period_ns,1
+rtsa_top-1.7,power_mw,218.369
+rtsa_top-1.7,setup_slack_ns,0.03985
+rtsa_top-1.7,synth_cells,23680
+rtsa_top-1.7,timed_endpoints,27459
+rtsa_top-1.7,wire_length_um,443151
 rtsa_top-eco,bench_transform_cycles,5623
 rtsa_top-eco,cell_area_um2,4475.9
 rtsa_top-eco,core_area_um2,105352
